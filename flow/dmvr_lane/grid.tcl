@@ -11,8 +11,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macro supply pins are horizontal on M4 and meet the M5 straps above them
+# Cross the macros' M4 supply pins with M5 straps at a fifth of the core
+# pitch. With the core straps alone each 32x46 macro met one strap of each
+# rail, and its few vias gave the worst drop of the lane.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $::env(MACRO_HALO)
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
