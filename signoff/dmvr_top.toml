@@ -96,11 +96,14 @@ scheme = "qualified"
 from = ["u_event_counters.snapshot[*", "u_bist_ctrl.bist_fail[*"]
 reason = "the counter snapshot is held from the request until the acknowledge falls, and the fail flags change only while the BIST state is busy; each is loaded only under its synchronized flag"
 
+# The lanes' scan inputs, which the RTL ties low, are held at 0 as well:
+# stitching drives them from the top's chains, and with scan_en at 0 no lane
+# reads them, as the lane's own proof shows with those inputs free
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace plain ones after the floorplan and the chains are stitched after global placement"
+reason = "scan flip-flops replace plain ones after the floorplan, and the chains are stitched after global placement through the lanes' scan inputs, which the lane ignores while scan_en is 0"
 
 [power]
 workload = "+test=workload"
@@ -110,12 +113,6 @@ workload = "+test=workload"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "low-phase lockup latches end every scan segment and sit at every partition and clock-domain crossing of a chain"
-
-# Reserved sideband bits, which the specification ignores
-[[allow]]
-what = "unread_input"
-names = ["win_data[485]", "win_data[486]", "win_data[487]", "win_data[488]", "win_data[489]", "win_data[490]", "win_data[491]", "win_data[492]", "win_data[493]", "win_data[494]", "win_data[495]", "win_data[496]", "win_data[497]", "win_data[498]", "win_data[499]", "win_data[500]", "win_data[501]", "win_data[502]", "win_data[503]", "win_data[504]", "win_data[505]", "win_data[506]", "win_data[507]", "win_data[508]", "win_data[509]", "win_data[510]"]
-reason = "bits 510:485 of the first window beat are reserved and ignored, as the interface chapter's window beat table states"
 
 # APB write data bits that no register holds
 [[allow]]
