@@ -76,6 +76,7 @@ def main():
                         "CHECK_TOP": level,
                         "CHECK_LANE": "" if level == args.lane else args.lane,
                         "CHECK_SPEF": str(spefs[f"{level}:{corner}"]),
+                        "CHECK_TREE_BUILT": "1",
                         "CHECK_LANE_SPEF": str(spefs.get(f"{args.lane}:{corner}", "")),
                         "CHECK_MODE": mode,
                         "CHECK_CORNER": corner,

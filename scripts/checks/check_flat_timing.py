@@ -20,6 +20,8 @@ def pairs(entries, what):
 
 # Seen to fail on a bad input: the synthesized netlists, without a clock
 # tree or parasitics, missed setup by 28 ns and hold by 26 ns in func at SS.
+# A copy of the routed lane's parasitics without 500 of its nets left 4,000
+# loaded nets unannotated in func at SS, which failed the check.
 def main():
     parser = argparse.ArgumentParser(description="Time the top flat with its lanes in every mode and corner.")
     parser.add_argument("--top-netlist", required=True, type=Path)
@@ -66,6 +68,7 @@ def main():
                     "CHECK_TOP": args.top,
                     "CHECK_LANE": args.lane,
                     "CHECK_SPEF": "" if trial else str(top_spefs[corner]),
+                    "CHECK_TREE_BUILT": "0" if trial else "1",
                     "CHECK_LANE_SPEF": "" if trial else str(lane_spefs[corner]),
                     "CHECK_MODE": mode,
                     "CHECK_CORNER": corner,
@@ -89,27 +92,40 @@ def main():
         return 1
 
     # Judge every slack, the crossings of each lane edge included
-    print(f"{'mode':8} {'corner':6} {'setup ns':>9} {'hold ns':>9} {'setup TNS':>10} {'hold TNS':>10} {'edge hold':>10}  worst edge")
+    print(f"{'mode':8} {'corner':6} {'setup ns':>9} {'flop ns':>9} {'hold ns':>9} {'setup TNS':>10} {'hold TNS':>10} "
+          f"{'edge hold':>10}  worst edge")
     for mode, corner, figures, seconds in rows:
         edges = {name: float(value[0]) for name, value in figures.items()
                  if name.startswith("hold_") and "/" in name and value[0] != "none"}
-        missing = [name for name in ("setup", "hold") if figures.get(name, ["none"])[0] == "none"]
+        missing = [name for name in ("setup", "setup_past_latches", "hold") if figures.get(name, ["none"])[0] == "none"]
         missing += [name for name, value in figures.items() if "/" in name and value[0] == "none"]
         if missing:
             print(f"check-flat-timing: {mode} at {corner} has no path for {', '.join(missing)}")
             passed = False
             continue
+        unannotated = figures.get("unannotated", ["none"])
+        if not unannotated[0].isdigit():
+            print(f"check-flat-timing: {mode} at {corner} gives no count of unannotated nets")
+            passed = False
+            continue
+        if not trial and int(unannotated[0]) > 0:
+            print(f"check-flat-timing: {mode} at {corner} has {unannotated[0]} loaded nets without parasitics, "
+                  f"such as {' '.join(unannotated[3:])}")
+            passed = False
         setup, hold = float(figures["setup"][0]), float(figures["hold"][0])
+        flop_setup = float(figures["setup_past_latches"][0])
         worst_edge = min(edges, key=edges.get)
-        verdict = setup >= 0 and hold >= 0 and edges[worst_edge] >= 0
+        verdict = setup >= 0 and flop_setup >= 0 and hold >= 0 and edges[worst_edge] >= 0
         passed &= verdict
-        print(f"{mode:8} {corner:6} {setup:9.4f} {hold:9.4f} {float(figures['setup_tns'][0]):10.3f} "
+        print(f"{mode:8} {corner:6} {setup:9.4f} {flop_setup:9.4f} {hold:9.4f} {float(figures['setup_tns'][0]):10.3f} "
               f"{float(figures['hold_tns'][0]):10.3f} {edges[worst_edge]:10.4f}  {worst_edge} "
               f"({seconds:.0f} s) {'pass' if verdict else 'MISS'}")
-        if setup < 0:
-            print(f"  setup: {' '.join(figures['setup'][1:])}")
-        if hold < 0:
-            print(f"  hold: {' '.join(figures['hold'][1:])}")
+        print(f"  setup: {' '.join(figures['setup'][1:])}")
+        if figures["setup_past_latches"] != figures["setup"]:
+            print(f"  setup past the latches: {' '.join(figures['setup_past_latches'][1:])}")
+        print(f"  hold: {' '.join(figures['hold'][1:])}")
+        if edges[worst_edge] < 0:
+            print(f"  edge hold: {' '.join(figures[worst_edge][1:])}")
     if trial:
         print("check-flat-timing: figures on ideal wires without a clock tree are a trial only")
         passed = False

@@ -14,8 +14,55 @@ proc report_side {side label args} {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
+# Count the loaded nets without parasitics
+# A lane's parasitics that match no name in its instance leave its nets
+# unannotated, which would time them as ideal wires.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set drivers 0
+set loaded {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  incr drivers
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    error "cannot find the unannotated driver $name"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {$loads > 0} {
+    lappend loaded $name
+  }
+}
+puts "FLAT unannotated [llength $loaded] of $drivers [lrange $loaded 0 2]"
+
 report_side max setup
 report_side min hold
+
+# Report the worst setup past the latches
+# A latch that borrows time has a slack of zero at its D pin, which would
+# hide the worst flop or port behind the lockup latches.
+set latches [dict create]
+foreach cell [all_registers -level_sensitive -cells] {
+  dict set latches [get_full_name $cell] 1
+}
+set past_latches none
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+  set endpoint [get_property $path endpoint]
+  set cells [get_cells -quiet -of_objects $endpoint]
+  if {[llength $cells] == 0 || ![dict exists $latches [get_full_name $cells]]} {
+    set past_latches [format "%.4f %s -> %s" [expr {[get_property $path slack] * $time_scale}] \
+      [get_full_name [get_property $path startpoint]] [get_full_name $endpoint]]
+    break
+  }
+}
+puts "FLAT setup_past_latches $past_latches"
 puts [format "FLAT setup_tns %.4f" [expr {[total_negative_slack -max] * $time_scale}]]
 puts [format "FLAT hold_tns %.4f" [expr {[total_negative_slack -min] * $time_scale}]]
 

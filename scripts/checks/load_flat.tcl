@@ -36,11 +36,59 @@ proc set_max_transition {args} {
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
 
+# Hide the lanes' registers from the port budgets
+# The constraints count each port delay from the mean clock arrival at the
+# registers once the tree is built. Sign-off times the top with its lanes as
+# blocks, so that mean covers the top's own registers alone, and the lanes'
+# are left out of all_registers while the constraints are read.
+set lane_prefixes [lmap lane $lanes { string cat [get_full_name $lane] / }]
+set hide_lane_registers 0
+rename all_registers flat_all_registers
+proc all_registers {args} {
+  set found [flat_all_registers {*}$args]
+  if {!$::hide_lane_registers} {
+    return $found
+  }
+  set kept {}
+  foreach object $found {
+    set name [get_full_name $object]
+    set inside 0
+    foreach prefix $::lane_prefixes {
+      if {[string first $prefix $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
+
 # Read the mode's constraints
+# On a routed netlist the constraints must know that the trees are built.
+# Otherwise they count the port delays from the clock's edge at its port,
+# ahead of the registers by the insertion delay, which the routed top showed
+# as a 0.46 ns hold miss at the window inputs.
 set ::env(SIGNOFF_MODE) $::env(CHECK_MODE)
 set ::env(SIGNOFF_CORNER) $::env(CHECK_CORNER)
+set clock_tree_built $::env(CHECK_TREE_BUILT)
+set hide_lane_registers 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+
+# Report where the port budgets start
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {[get_property $clock is_virtual] || [llength [get_ports -quiet $name]] == 0} {
+    continue
+  }
+  set budget [at_mean_arrival $name]
+  set start [expr {[llength $budget] == 4 ? [get_full_name [lindex $budget 3]] : "the clock's edge"}]
+  puts "FLAT reference $name $start"
+}
+set hide_lane_registers 0
 
 # Derate the register files inside the lanes
 # The top's constraints never see the macros, which have one typical view
