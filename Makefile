@@ -230,17 +230,21 @@ include tools/sim.mk
 
 .PHONY: check-all check-reset-x check-bist check-scan-shift check-vt check-ir-sum check-flat-timing check-clock-slew
 
-CHECKS_OUT := $(BUILD)/checks
-SIGNOFF_OUT := $(BUILD)/signoff
+CHECKS_OUT ?= $(BUILD)/checks
+SIGNOFF_OUT ?= $(BUILD)/signoff
 GATE ?= final
 LANES ?= netlist
 TOP_MODES := func shift capture bist
 CORNERS := SS FF
 
+# Routed layouts of the flow, for the threshold share and the macro counts
+LANE_DEF ?= $(BUILD)/dmvr_lane/final.def
+TOP_DEF ?= $(BUILD)/dmvr_top/final.def
+
 ifeq ($(GATE),final)
 TOP_GATES := $(SIGNOFF_OUT)/dmvr_top/layout/final.v
 LANE_GATES := $(SIGNOFF_OUT)/dmvr_lane/layout/final.v
-VT_INPUTS := dmvr_lane=$(BUILD)/dmvr_lane/final.def dmvr_top=$(BUILD)/dmvr_top/final.def
+VT_INPUTS := dmvr_lane=$(LANE_DEF) dmvr_top=$(TOP_DEF)
 PARASITICS := $(foreach corner,$(CORNERS),--top-spef $(corner)=$(SIGNOFF_OUT)/dmvr_top/parasitics/$(corner).spef \
   --lane-spef $(corner)=$(SIGNOFF_OUT)/dmvr_lane/parasitics/$(corner).spef)
 else
@@ -298,7 +302,7 @@ check-vt:
 
 check-ir-sum:
 	python3 scripts/checks/check_ir_sum.py --lane $(SIGNOFF_OUT)/dmvr_lane/report.json --top $(SIGNOFF_OUT)/dmvr_top/report.json \
-	  --lane-def $(BUILD)/dmvr_lane/final.def --top-def $(BUILD)/dmvr_top/final.def \
+	  --lane-def $(LANE_DEF) --top-def $(TOP_DEF) \
 	  --limits signoff/dmvr_lane.limits.toml --scale 1.25 --limit 3.0
 
 check-flat-timing:
