@@ -4,6 +4,8 @@
 import argparse
 import collections
 import fnmatch
+import json
+import os
 import pathlib
 import re
 import sys
@@ -28,20 +30,29 @@ def read_settings(paths):
     return settings
 
 
-def read_lef_sizes(paths):
-    """Width and height in um of every LEF macro."""
+def read_lef(paths):
+    """Width and height in um of every LEF macro, and the direction of each of its pins."""
     sizes = {}
+    directions = {}
     for path in paths:
         name = None
+        pin = None
         for line in pathlib.Path(path).read_text().splitlines():
             words = line.split()
             if words[:1] == ["MACRO"]:
                 name = words[1]
+                directions[name] = {}
             elif words[:1] == ["SIZE"] and name:
                 sizes[name] = (float(words[1]), float(words[3]))
+            elif words[:1] == ["PIN"] and name:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and name and pin:
+                directions[name][pin] = words[1]
+            elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+                pin = None
     if not sizes:
         raise CheckError("no LEF macro sizes read")
-    return sizes
+    return sizes, directions
 
 
 def statements(text, section):
@@ -114,7 +125,8 @@ class Layout:
         self.net_layers = collections.Counter()
         for words in statements(text, "NETS"):
             name = unescape(words[1])
-            pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+            connections = " ".join(words).split(" + ")[0]
+            pins = re.findall(r"\( (\S+) (\S+) \)", connections)
             self.nets[name] = [(unescape(a), b) for a, b in pins]
             for index, word in enumerate(words):
                 if word in ("ROUTED", "NEW") and index + 1 < len(words):
@@ -244,7 +256,28 @@ def check_vt_share(layout, checker):
                    f"{slvt} of {len(logic)} cells, {share:.1f}%, at most 35%")
 
 
-def check_scan(layout, settings, checker):
+def read_lane_map(path):
+    """Each lane segment by its scan output: the scan input it starts from and its flop count."""
+    if not path:
+        raise CheckError("the chains pass lane segments, but no lane chain map is given (SCAN_LANE_MAP)")
+    try:
+        data = json.loads(pathlib.Path(path).read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise CheckError(f"cannot read the lane chain map {path}: {error}")
+    segments = {}
+    for index, chain in enumerate(data.get("chains") or []):
+        numbers = [chain.get(key) for key in ("scan_in", "scan_out", "flops")]
+        if not all(isinstance(number, int) and number >= 0 for number in numbers) or chain["flops"] == 0:
+            raise CheckError(f"{path}: segment {index} has no scan_in, scan_out and flop count")
+        if "elements" in chain and sum(1 for element in chain["elements"] if element.get("kind") == "flop") != chain["flops"]:
+            raise CheckError(f"{path}: segment {index} lists other flops than its count")
+        segments[chain["scan_out"]] = (chain["scan_in"], chain["flops"])
+    if not segments or sorted(start for start, _ in segments.values()) != sorted(segments):
+        raise CheckError(f"{path} maps no segments, or not each scan_in and scan_out once")
+    return data.get("design"), segments
+
+
+def check_scan(layout, settings, directions, lane_map, checker):
     kept_off = settings.get("SCAN_EXCLUDE", "").split()
     plain = [name for name, part in layout.cells().items()
              if re.match(r"DFF", part["master"])
@@ -255,6 +288,7 @@ def check_scan(layout, settings, checker):
                    else f"{len(plain)} plain flops, such as {plain[0]}")
 
     # Each net's driver, and each pin's net
+    # Cell outputs are known by name; a block's outputs come from its LEF.
     chains = int(settings.get("SCAN_CHAINS", "0"))
     net_of = {}
     driver = {}
@@ -266,6 +300,9 @@ def check_scan(layout, settings, checker):
                     driver[net] = (component, pin)
             elif pin in OUTPUT_PINS:
                 driver[net] = (component, pin)
+            elif component in layout.components:
+                if directions.get(layout.components[component]["master"], {}).get(pin) == "OUTPUT":
+                    driver[net] = (component, pin)
 
     def source(component, pin):
         """The flop output or port behind a pin, through buffers, inverters and latches."""
@@ -289,16 +326,66 @@ def check_scan(layout, settings, checker):
                        f"{own} of {len(flops)} scan inputs hold their own flop")
         return
 
+    # Find the lanes that the chains may pass
+    lane_design, segments = lane_map if lane_map else (None, {})
+    lanes = sorted(name for name, part in layout.macros().items() if part["master"] == lane_design)
+    if lane_map and not lanes:
+        raise CheckError(f"the lane chain map is of {lane_design}, which the layout does not place")
+    gate_master = settings.get("SCAN_OUTPUT_GATE", "")
+    gate_inputs = sorted(pin for pin, direction in directions.get(gate_master, {}).items() if direction == "INPUT")
+    if gate_master and len(gate_inputs) != 2:
+        raise CheckError(f"no LEF pins of the scan output gate {gate_master}")
+
+    def through_gate(start, chain):
+        """The chain side of the gate that holds scan_out at 0 outside shift."""
+        if start is None or start[0] == "PIN" or layout.components[start[0]]["master"] != gate_master:
+            print(f"INFO scan chain {chain}: scan_out[{chain}] is not driven by a {gate_master}")
+            return None
+        sides = [source(start[0], pin) for pin in gate_inputs]
+        if ("PIN", "scan_en") not in sides or sides.count(("PIN", "scan_en")) != 1:
+            print(f"INFO scan chain {chain}: the gate {start[0]} does not take scan_en on one input")
+            return None
+        return sides[1 - sides.index(("PIN", "scan_en"))]
+
     # Walk each chain back from its scan output to its scan input
+    # A lane's scan output stands for the whole segment behind it, which
+    # the walk leaves at the same lane's scan input of that segment. Seen to
+    # fail on a bad input: a copy of the routed top's DEF with the net into
+    # u_lane_3 scan_in[5] cut broke chain 5 and left four lane segments on
+    # no chain.
     lengths = []
+    own_flops = 0
+    passes = collections.Counter()
+    lane_pin = re.compile(r"^scan_out\[(\d+)\]$")
     for chain in range(chains):
         start = source("PIN", f"scan_out[{chain}]")
+        if gate_master:
+            start = through_gate(start, chain)
         length = 0
-        while start is not None and start[0] != "PIN" and length <= len(flops):
-            length += 1
-            start = source(start[0], "SI")
+        own = 0
+        crossed = 0
+        asked = ("PIN", f"scan_out[{chain}]")
+        while start is not None and start[0] != "PIN" and own <= len(flops) and crossed <= len(lanes) * len(segments):
+            component, pin = start
+            match = lane_pin.match(pin)
+            if component in lanes and match and int(match[1]) in segments:
+                scan_in, segment_flops = segments[int(match[1])]
+                passes[(component, int(match[1]))] += 1
+                length += segment_flops
+                crossed += 1
+                asked = (component, f"scan_in[{scan_in}]")
+            else:
+                length += 1
+                own += 1
+                asked = (component, "SI")
+            start = source(*asked)
         reached = start == ("PIN", f"scan_in[{chain}]")
         lengths.append(length if reached else None)
+        if reached:
+            own_flops += own
+        if lanes:
+            print(f"INFO scan chain {chain}: {length} flops, {own} of this level and {crossed} lane segments"
+                  + ("" if reached else f", broken at {' '.join(start) if start else 'the undriven pin ' + ' '.join(asked)}"))
     broken = [index for index, length in enumerate(lengths) if length is None]
     checker.report("scan chains traced", not broken,
                    f"{chains} chains from scan_in to scan_out" if not broken
@@ -306,10 +393,18 @@ def check_scan(layout, settings, checker):
     if not broken:
         spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
         checker.report("scan chain lengths", spread <= 2.0,
-                       f"{min(lengths)} to {max(lengths)} flops, {spread:.1f}% apart, at most 2%")
-        stitched = sum(lengths)
-        checker.report("scan flops on chains", stitched == len(flops),
-                       f"{stitched} of {len(flops)} scan flops on the chains")
+                       f"{min(lengths)} to {max(lengths)} flops, {spread:.1f}% apart, at most 2%"
+                       + (", lane segments counted" if lanes else ""))
+        checker.report("scan flops on chains", own_flops == len(flops),
+                       f"{own_flops} of {len(flops)} scan flops on the chains")
+    if lanes:
+        expected = {(lane, segment) for lane in lanes for segment in segments}
+        missed = sorted(expected - set(passes))
+        repeated = sorted(key for key, count in passes.items() if count > 1)
+        faults = [f"{len(found)} segments on {where}, such as {found[0][1]} of {found[0][0]}"
+                  for found, where in ((missed, "no chain"), (repeated, "several chains")) if found]
+        checker.report("lane segments on chains", not faults,
+                       "; ".join(faults) or f"{len(expected)} segments of {len(lanes)} lanes, each on one chain")
 
 
 def check_lane(layout, settings, checker):
@@ -416,13 +511,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lane-map", help="chain map of the lane, where the chains pass lanes (default SCAN_LANE_MAP)")
     args = parser.parse_args()
 
     checker = Checker()
     try:
         settings = read_settings(args.settings)
         print(f"check_floorplan: reading {args.def_file}")
-        layout = Layout(args.def_file, read_lef_sizes(args.lef))
+        sizes, directions = read_lef(args.lef)
+        layout = Layout(args.def_file, sizes)
         print(f"check_floorplan: {len(layout.components)} components, {len(layout.pins)} pins, "
               f"{len(layout.nets)} nets")
         check_utilization(layout, settings, checker)
@@ -432,7 +529,14 @@ def main():
         else:
             check_top(layout, settings, checker)
         check_vt_share(layout, checker)
-        check_scan(layout, settings, checker)
+        # Take the lane's chain map from the settings, or from make where the
+        # setting names a folder, which make exports filled in
+        lane_map_path = args.lane_map or settings.get("SCAN_LANE_MAP", os.environ.get("SCAN_LANE_MAP", ""))
+        lane_map = None
+        if lane_map_path or any(part["master"] == "dmvr_lane" for part in layout.macros().values()):
+            print(f"check_floorplan: lane segments from {lane_map_path or 'no lane chain map'}")
+            lane_map = read_lane_map(lane_map_path)
+        check_scan(layout, settings, directions, lane_map, checker)
     except (CheckError, KeyError, ValueError, OSError) as error:
         print(f"FAIL input: {error!r}")
         return 1
