@@ -31,6 +31,9 @@ export $(LEVEL_FLOORPLAN_SETTINGS)
 
 # Power grid
 GRID_PIN_LAYER := M6
+GRID_MACRO_HALO := 1
+LEVEL_GRID_SETTINGS := GRID_MACRO_HALO
+export GRID_MACRO_HALO
 
 # Scan chains, stitched after global placement in 16 segments from the west
 # to the east edge, each ending in a lockup latch that opens on the low phase.
