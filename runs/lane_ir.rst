@@ -1,0 +1,49 @@
+Lane static IR drop
+===================
+
+The lane's share of the drop is 0.4% of VDD on each rail. Sign-off solves
+the grid from the lane's M6 supply pins, which the top feeds, with the
+workload's power and the stated power of each register file. Run ``lane-5``
+dropped 0.61% on VDD and 0.63% on VSS::
+
+    fail drop/VDD: 0.61429 % (at most 0.4), 4.3 mV at g_original[1].u_ram.u_macro (139.336, 77.664)
+    fail drop/VSS: 0.62829 % (at most 0.4), 4.4 mV at g_window[1].u_ram.u_read_gate.u_icg (34.128, 136.08)
+
+Causes
+------
+
+The worst VDD point was a 32x46 register file. Its supply pins are
+horizontal on M4, and the core's M5 straps, 5.4 um apart, crossed each macro
+once per rail, so its whole current passed a few V4 cuts.
+
+The voltage map of the first trial below showed the rest. Every point over
+2.8 mV lay in a row beside a macro or in the 8 um column between two window
+pairs. The grid's keep-out around each macro equalled the rows' 2 um halo, so
+the core straps stopped exactly where the rows beside the macro begin, and
+their rails got no via up over the width of the macro (PDN-0257 in the grid
+log of the trial). The leaf clock buffers, which draw the most current of any
+cell, then fed it along 0.018 um rails to the next strap.
+
+Trials
+------
+
+Each trial was a copy of the flow's scripts in a scratch build, routed to
+the final stage and judged by sign-off's ``ir`` check alone, on the RTL of
+commit 96594a5.
+
+=========================================== ========== ========== ==========
+Grid                                        VDD        VSS        setup (ps)
+=========================================== ========== ========== ==========
+``lane-5``: core straps only                0.614%     0.628%     +30.1
+M5 straps every 1.08 um over the macros     0.336%     0.624%     +23.1
+and the grid's keep-out at 1 um             0.335%     0.456%     +32.0
+and the core M5 offset moved to 1.1 um      0.405%     0.337%     +27.5
+1 um keep-out, core M5 every 2.7 um         0.176%     0.180%     +29.7
+the same with the offset at 1.1 um          0.186%     0.278%     +31.4
+=========================================== ========== ========== ==========
+
+Setup is the flow's, at SS on the extracted routed wires. The fifth grid was
+committed (3c75c9d) and routed as run ``lane-6``, whose layout equals that
+trial's: setup +29.7 ps and hold +8.5 ps in the flow, 0 overflow, 0 router
+markers, 60,082 cells at 58.2% utilization. The straps every 2.7 um take
+about one M5 track in eleven, and global routing still had no overflow.
