@@ -12,3 +12,4 @@ top-4,dmvr_top,8_final,-116.9,-116.9,-1809.4,8.4,0,0,47666,8.3,5943.9,65.6,423.3
 lane-5,dmvr_lane,8_final,30.1,0.0,0.0,9.1,0,0,60008,10.0,10084.7,58.2,158.382 x 138.240,96594a5,stitched chains with port buffers and shift-mode hold repair
 top-5,dmvr_top,8_final,-55.7,-55.7,-163.2,8.8,0,0,46635,6.2,5647.4,65.5,423.360 x 652.320,96594a5,routed on the views of lane-5 with the constraints of b12db64
 lane-6,dmvr_lane,8_final,29.7,0.0,0.0,8.5,0,0,60082,9.6,10087.3,58.2,158.382 x 138.240,96594a5,M5 straps every 2.7 um and over the macros with a 1 um grid keep-out (grid of 3c75c9d)
+top-6,dmvr_top,8_final,-0.0,0.0,0.0,9.5,0,0,48487,8.7,5855.6,65.5,423.360 x 652.320,96594a5,routed on the views of lane-6 with the constraints of f1d71a7
