@@ -219,6 +219,29 @@ versions:
 clean-level:
 	rm -rf $(OUT)
 
+# --- Sign-off ----------------------------------------------------------------
+# Both levels from their sources to GDS, the sign-off command on each and the
+# own checks on the final netlists, outside CI. A failed check stops nothing,
+# so that every report is written; the last step fails unless both levels
+# give SIGNOFF PASS, every own check passes and the committed bump feed
+# points equal the ones that the top's grid step wrote.
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_RUN_JOBS ?= 4
+
+.PHONY: signoff
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) LEVEL=dmvr_lane final gds views
+	signoff run signoff/dmvr_lane.toml -j $(SIGNOFF_RUN_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/dmvr_lane.log || true
+	$(MAKE) LEVEL=dmvr_top final gds
+	signoff run signoff/dmvr_top.toml -j $(SIGNOFF_RUN_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/dmvr_top.log || true
+	$(MAKE) -k check-all 2>&1 | tee $(SIGNOFF_LOGS)/checks.log || true
+	cmp $(BUILD)/dmvr_top/power_sources.toml flow/dmvr_top/power_sources.toml
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/dmvr_lane.log
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/dmvr_top.log
+	! grep -q '^FAIL' $(SIGNOFF_LOGS)/checks.log
+	grep -q '^make.*Error' $(SIGNOFF_LOGS)/checks.log && exit 1 || echo "PASS signoff"
+
 # --- Own checks --------------------------------------------------------------
 # Checks that sign-off does not make. Each prints its progress and ends with
 # PASS or FAIL; make -k check-all runs them all. GATE=final (the default)
