@@ -264,15 +264,18 @@ def read_lane_map(path):
         data = json.loads(pathlib.Path(path).read_text())
     except (OSError, json.JSONDecodeError) as error:
         raise CheckError(f"cannot read the lane chain map {path}: {error}")
+    chains = data.get("chains") if isinstance(data, dict) else None
+    if not isinstance(chains, list):
+        raise CheckError(f"{path} lists no chains")
     segments = {}
-    for index, chain in enumerate(data.get("chains") or []):
+    for index, chain in enumerate(chains):
         numbers = [chain.get(key) for key in ("scan_in", "scan_out", "flops")]
         if not all(isinstance(number, int) and number >= 0 for number in numbers) or chain["flops"] == 0:
             raise CheckError(f"{path}: segment {index} has no scan_in, scan_out and flop count")
         if "elements" in chain and sum(1 for element in chain["elements"] if element.get("kind") == "flop") != chain["flops"]:
             raise CheckError(f"{path}: segment {index} lists other flops than its count")
         segments[chain["scan_out"]] = (chain["scan_in"], chain["flops"])
-    if not segments or sorted(start for start, _ in segments.values()) != sorted(segments):
+    if not segments or len(segments) != len(chains) or sorted(start for start, _ in segments.values()) != sorted(segments):
         raise CheckError(f"{path} maps no segments, or not each scan_in and scan_out once")
     return data.get("design"), segments
 
