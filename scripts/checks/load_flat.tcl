@@ -79,6 +79,8 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
 # Report where the port budgets start
+# Seen to fail on a bad input: with the lanes' registers left in the mean,
+# the core clock's budgets started at a register inside u_lane_2.
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {[get_property $clock is_virtual] || [llength [get_ports -quiet $name]] == 0} {
@@ -87,6 +89,11 @@ foreach clock [all_clocks] {
   set budget [at_mean_arrival $name]
   set start [expr {[llength $budget] == 4 ? [get_full_name [lindex $budget 3]] : "the clock's edge"}]
   puts "FLAT reference $name $start"
+  foreach prefix $lane_prefixes {
+    if {[string first $prefix $start] == 0} {
+      error "the port budgets of $name start inside a lane, at $start"
+    }
+  }
 }
 set hide_lane_registers 0
 
