@@ -47,3 +47,27 @@ committed (3c75c9d) and routed as run ``lane-6``, whose layout equals that
 trial's: setup +29.7 ps and hold +8.5 ps in the flow, 0 overflow, 0 router
 markers, 60,082 cells at 58.2% utilization. The straps every 2.7 um take
 about one M5 track in eleven, and global routing still had no overflow.
+
+Whole run on ``lane-6``
+-----------------------
+
+``signoff run signoff/dmvr_lane.toml -j 6 --record`` on run ``lane-6`` took
+42 minutes and gave SIGNOFF PASS, with 27 checks passed and the figures
+recorded in ``runs/signoff.csv``. The RTL check, which ``lane-5`` had failed
+on the register pairing of the retimed filters, passed with 2,643 of 43,170
+compare points resting on random cycles, and the reserved window bits were
+accepted as listed.
+
+============================== ========================== ==========================
+Figure                         ``lane-5``                 ``lane-6``
+============================== ========================== ==========================
+static IR drop                 0.61% VDD, 0.63% VSS       0.18% VDD, 0.18% VSS
+worst setup slack (SS)         +35.2 ps                   +35.2 ps
+worst hold slack (FF)          +7.1 ps                    +8.1 ps
+shift setup slack (SS)         not kept                   +885.6 ps
+clock slew at the registers    not kept                   38.5 ps (at most 60)
+port skew                      not kept                   8.5 ps (at most 47.2)
+power on the workload (TT)     56.4 mW                    56.4 mW
+DRC                            0 judged markers           0 judged markers, 45 of 224 windows
+verdict                        FAIL (ir, rtl, structure)  PASS
+============================== ========================== ==========================
