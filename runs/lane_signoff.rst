@@ -1,5 +1,5 @@
-Lane static IR drop
-===================
+Lane IR drop and sign-off
+=========================
 
 The lane's share of the drop is 0.4% of VDD on each rail. Sign-off solves
 the grid from the lane's M6 supply pins, which the top feeds, with the
