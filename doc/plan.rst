@@ -696,9 +696,12 @@ each row-store entry. Each is opened by the load that it serves, and
 Power grid and IR drop
 ----------------------
 
-The lane has rails on M1, doubled on M2, and straps on M5 and M6 at a 5.4 um
-pitch. Its M6 straps are its supply pins. The top repeats that grid for its
-own cells and adds M7 straps at a 10.8 um pitch, which cross the lanes' M6
+The lane has rails on M1, doubled on M2, straps on M5 at a 2.7 um pitch and
+on M6 at a 5.4 um pitch. Each macro's M4 supply pins are crossed by M5 straps
+every 1.08 um, and the grid's keep-out around a macro (1 um) is narrower than
+the rows' halo (2 um), so that the rails beside a macro still meet a strap.
+Its M6 straps are its supply pins. The top has the same rails, with M5 and
+M6 straps both at 5.4 um, for its own cells and adds M7 straps at a 10.8 um pitch, which cross the lanes' M6
 pins, and a mesh on M8 and M9 of 2 um straps with one strap of each rail every
 8 um on both layers. Bumps on a 50 um pitch for each rail, with VSS offset by
 half a pitch, feed the M9 straps, and the grid step writes their feed points
@@ -718,13 +721,12 @@ the project's own IR script also evaluates the stated case alone (R7). The
 M8 and M9 mesh was sized for the density of 3.8 W/mm2 over the lanes that R8
 derived for the first outline, which the larger outline lowers.
 
-The whole sign-off of the routed lane (run ``lane-5``) measured its power on
-the workload and its static drop. The drop is 0.61% on VDD and 0.63% on VSS
-against the lane's 0.4% share, at the 32x46 macros, which meet one M5 strap
-of each rail, and at via stacks that the grid step drops beside the first
-window pair (``signoff/pending``, ``runs/lane_route.rst``). The lane's grid
-must therefore change. The top's power and drop, and the project's summed IR
-check, have not been run.
+The first routed lane (run ``lane-5``) dropped 0.61% on VDD and 0.63% on VSS,
+at the 32x46 macros, which met one M5 strap of each rail with the core straps
+alone, and at leaf clock buffers in the rows beside the macros. With the grid
+above the lane drops 0.18% on each rail (run ``lane-6``), and the routed top
+of ``top-5`` dropped 1.31% on VDD and 1.42% on VSS against its 2.0%
+(``runs/lane_signoff.rst``, ``runs/top_signoff.rst``).
 
 Port budgets and timing margins
 -------------------------------
