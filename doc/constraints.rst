@@ -239,15 +239,42 @@ A copy of the lane's constraints with a 30% input share, a 5% macro derate and
 a misnamed select register failed sdc and exceptions on exactly those three
 faults.
 
-The crossings check was run on the detail-placed layouts, at the top with
-the placed lane's abstract and estimated view. The lane has no crossing. At
-the top every entry matched its crossings, and all passed but the core reset
-in ``func`` and ``bist``. Synthesis builds the
-reset bypass multiplexer of ``u_reset_ctrl`` as an OA222 with a consensus
-term, so ``rst_n`` still reaches ``u_reset_ctrl.core_root_n`` and
-``u_reset_ctrl.lane_root_n`` while ``test_mode`` is held at 0. That must be
-mended in the reset controller or in synthesis, and stands in
-``signoff/pending``.
+The crossings check first ran on the detail-placed layouts, at the top with
+the placed lane's abstract and estimated view. Every entry matched its
+crossings, and all passed but the core reset in ``func`` and ``bist``.
+Synthesis had built the reset bypass multiplexer of ``u_reset_ctrl`` as an
+OA222 with a consensus term, so ``rst_n`` still reached the root registers
+while ``test_mode`` was held at 0. Since commit 96594a5 the bypass is built
+from two kit cells in ``rtl/dmvr_reset_bypass.sv``, and the check passes at
+both levels on the routed layouts. The lane has no crossing (run ``lane-6``),
+and at the top all 13 items pass in every mode (run ``top-5``). Sign-off
+accepts two entries on their written reasons without verifying them, the
+resets held by the tester in ``shift`` and ``capture``, and ``trst_n``.
 
-Slack, clock trees, parasitics and the electrical checks need a routed layout
-and have not been run.
+The whole sign-off runs timed these constraints on the routed layouts with
+extracted parasitics, in every mode at the SS, TT and FF corners.
+
+================================ ======================= =======================
+Figure                           ``lane-6``              ``top-5``
+================================ ======================= =======================
+worst setup slack                +35.2 ps (SS)           0 ps (SS and TT), at a
+                                                         lockup latch that
+                                                         borrows time
+worst hold slack                 +8.1 ps (FF)            +9.0 ps (FF)
+setup slack in ``shift``         +885.6 ps (SS)          +736.7 ps (SS)
+port skew of ``clk``             8.5 ps                  33.8 ps (SS)
+clock slew at the registers      38.5 ps                 44.4 ps (TT)
+================================ ======================= =======================
+
+Sdc, constrained, exceptions, clocks, parasitics and electrical passed in both
+runs, and slack passed in every mode and corner. No mode sets a slew limit on
+the clock paths (``set_max_transition -clock_path``), so only sign-off's own
+bound of 60 ps on the clock slew at the registers applies.
+
+At the top, sign-off times each lane from its timing views, not flat. The
+project's own flat timing check (``make check-flat-timing``) times the top
+with its lanes flattened and their parasitics. On the final netlists of
+``lane-5`` and ``top-5`` it passed in all four modes at SS and FF, with a
+worst setup slack of 0.0 ps at a lockup latch that borrows time and a worst
+hold slack of +5.5 ps at FF. It has not been run on ``lane-6`` and ``top-6``,
+because it needs the parasitics that the top's whole run writes.
