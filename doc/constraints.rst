@@ -248,8 +248,8 @@ while ``test_mode`` was held at 0. Since commit 96594a5 the bypass is built
 from two kit cells in ``rtl/dmvr_reset_bypass.sv``, and the check passes at
 both levels on the routed layouts. The lane has no crossing (run ``lane-6``),
 and at the top all 13 items pass in every mode (run ``top-5``). Sign-off
-accepts two entries on their written reasons without verifying them, the
-resets held by the tester in ``shift`` and ``capture``, and ``trst_n``.
+accepts the test-mode entry of the two resets and the entry of ``trst_n`` on
+their written reasons, without verifying them.
 
 The whole sign-off runs timed these constraints on the routed layouts with
 extracted parasitics, in every mode at the SS, TT and FF corners.
