@@ -86,8 +86,15 @@ Scan uses 16 top-level chains of 7,077 or 7,078 flip-flops, each from
 every lane, with a lockup latch at every partition crossing and wherever it
 passes from ``pclk`` to ``clk``. The TAP and the first stage of every
 synchronizer are not on the chains. The chain maps (``doc/chains/dmvr_top.txt``
-and ``doc/chains/dmvr_lane.txt``) give the cells of each chain in shift order,
-and the specification (section Scan) describes how they are built.
+of run ``top-6`` and ``doc/chains/dmvr_lane.txt`` of run ``lane-6``) give the
+cells of each chain in shift order, and the specification (section Scan)
+describes how they are built.
+
+Both procedures pass in simulation on the final netlists of ``lane-6`` and
+``top-6``. A shift through all 16 chains returns each of its 64 test bits
+unchanged on every chain. A BIST run through the TAP sets no fail flag on the
+clean netlist, and sets flag 75 alone when a stuck bit is planted in macro 3
+of lane 6.
 
 Views delivered
 ---------------
@@ -107,13 +114,21 @@ SDC                 the constraints of the four modes (``constraints/``)
 chain map           the cells of each scan chain in shift order
 =================== ======================================================================
 
-The flow now routes both levels and writes these views from the routed
-layouts of runs ``lane-5`` and ``top-5`` (``runs/``), but none of them comes
-from a signed-off layout. The routed lane still misses its share of the IR
-drop, and the routed top misses setup at its chain starts and shift-mode hold
-between ``pclk`` and ``clk``. The top's timing views have not been written,
-and the top has not passed DRC, LVS or a whole sign-off run. Treat every view
-as preliminary. The open items are listed in ``signoff/pending``.
+The flow writes these views from the routed layouts of runs ``lane-6`` and
+``top-6`` (``runs/``). The lane is signed off, because its whole sign-off run
+on ``lane-6`` gives SIGNOFF PASS. The top's whole run on ``top-5`` passed 27
+checks, among them slack in every mode and corner, crossings, IR drop, DRC
+and LVS. It failed only on an allowance for the reserved window bits that
+has since been removed, on the lane's verdict, which was then still a fail,
+and on its missing record. The top's timing views have not been written.
+Treat the top's views as preliminary until the top passes a whole run. The
+open items are listed in ``signoff/pending``.
+
+Sign-off's DRC deck runs on a sample of windows, 45 of the lane's 224 and 568
+of the top's 2,838, so the rest of the layout has not been checked for DRC.
+At the top, sign-off times each lane from its timing views. Paths across the
+lane boundary are timed flat only by the project's own check (constraints
+chapter, section What was run).
 
 What is estimated
 -----------------
@@ -126,15 +141,17 @@ estimates.
 * The power of the macros is taken as the specification's stated figure for
   each active macro, added to what their typical-only Liberty gives, so every
   power and IR figure is an estimate and errs high.
-* The lane's power was measured once on the workload in its sign-off, and the
-  top's has not been measured, so the block's total power is not known.
+* Sign-off measures power on the workload at TT. The lane takes 56.4 mW
+  (run ``lane-6``), and the top 479.2 mW with its eight lanes (run ``top-5``),
+  of which 451.3 mW are the lanes'.
 * The lane's outline (158.382 x 138.240 um) is derived from its synthesis and
   placement, and the top's (423.360 x 652.320 um) from the lane's
-  (specification, section Floorplan). The routed lane stands at 58.2%
-  utilization against 54%, so both may still move.
+  (specification, section Floorplan). The routed lane of run ``lane-6``
+  stands at 58.2% utilization against 54% (55.1% after detailed placement).
+  That stays open, so both outlines may still move.
 * The latency and throughput figures come from RTL simulation. Gate-level
-  simulation has passed on the lane's final netlist, but not yet on the
-  top's.
+  simulation of the twelve bench runs passes on the lane's final netlist in
+  run ``lane-6`` and on the top's in run ``top-5``.
 
 Limits
 ------
