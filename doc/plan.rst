@@ -308,7 +308,7 @@ Storage sets the lane's size more than arithmetic does (R6). The table gives
 the cells and flip-flops of each unit at P = 2 from the synthesis of run
 ``lane-3`` (RTL commit b1f2954, SS libraries, 0.943 ns, every register kept,
 before the scan swap and placement). The lane's RTL has not changed since,
-and the synthesis of runs ``lane-4`` and ``lane-5`` gives the same figures.
+and the synthesis of runs ``lane-4`` to ``lane-6`` gives the same figures.
 The cell counts include the unit's flip-flops and clock gates.
 
 =================== ============ ============
@@ -335,7 +335,7 @@ At P = 2 the lane comes to 48,325 cells at synthesis, 1.86 times the
 specification's estimate of 26,000. Eight lanes and the top's own 13,475
 cells come to about 400,000 cells at synthesis, against the estimate of
 about 222,000. Placement, the clock tree and repair add about a quarter, so
-the routed lane of run ``lane-5`` has 60,008 cells. The gap is in the final
+the routed lane of run ``lane-6`` has 60,082 cells. The gap is in the final
 engine, whose line buffer and row store alone hold 5,080 flip-flops. It
 produces four outputs of each list a cycle so that a subblock passes it in
 106 cycles. Half that rate would add about 100 cycles of latency, which
@@ -345,8 +345,8 @@ The sizing parameter was chosen on trial syntheses of the whole lane at
 commit c91ee97, where P = 1 saved only 565 cells (1.2%) for 121 cycles more
 latency and P = 3 added 4,439 cells (9.3%) to save 40 cycles. It stays at 2.
 The lane has not been synthesized at P = 1 or 3 since. SLVT cells are 6.6% of
-the placed lane of run ``lane-3`` and 10.0% of the routed lane of run
-``lane-5``, against the limit of 35%.
+the placed lane of run ``lane-3`` and 9.6% of the routed lane of run
+``lane-6``, against the limit of 35%.
 
 The top's own logic synthesizes to 13,475 cells with 5,525 flip-flops in
 run ``top-5`` (RTL commit 96594a5), with the lanes as hardened blocks.
@@ -535,10 +535,9 @@ is 0 in mission mode whatever the last lane's latch holds. The lane's
 ``scan_in`` and ``scan_out`` ports stand in its RTL with ``scan_out`` tied
 low, so that its abstract and RTL agree, and the stitching stage replaces the
 tie. The figures above come from the committed chain maps, the lane's of
-run ``lane-5`` and the top's of run ``top-4``. The top was stitched again for
-run ``top-5`` with the same lengths and latches, but a different order of
-the top's own flip-flops within each share, and that map has not been
-committed.
+run ``lane-6`` and the top's of run ``top-6``. A shift through all 16 chains
+of the final netlists of those runs passes, with none of the 64 test bits of
+any chain wrong.
 
 The register files' internal logic is tested by BIST. To keep the logic on
 both sides of a macro testable by scan, each RAM wrapper returns, in
@@ -584,12 +583,14 @@ Run              Utilization  Stage
 ``lane-5``       55.1%        detailed placement, RTL 96594a5
 ``lane-5``       58.2%        routed, after the clock tree, hold repair and
                               port buffers
+``lane-6``       55.1%        detailed placement, RTL 96594a5, denser grid
+``lane-6``       58.2%        routed
 ================ ============ =================================================
 
-Note that the routed lane stands 0.2 points above the band. The check judges
-only the detail-placed lane, where it passes. The clock tree, hold repair
-and port buffers of run ``lane-5`` add 8,414 cells (668 um2) after detailed
-placement, which the outline did not allow for.
+Note that the routed lane stands 0.2 points above the band, which stays
+open. The check judges only the detail-placed lane, where it passes. The
+clock tree, hold repair and port buffers of run ``lane-6`` add 8,488 cells
+(670 um2) after detailed placement, which the outline did not allow for.
 
 The first outline of 130.032 x 114.48 um was sized before any synthesis and
 would have been filled to about 78%.
@@ -681,9 +682,12 @@ In run ``lane-5`` the lane's tree has 912 buffers and reaches its registers
 8 ps of the register mean. In run ``top-5`` the top's tree reaches the lanes'
 clock pins at 391 to 407 ps and its own registers at a mean of 579 ps, so the
 lanes' registers see the clock within about 50 ps of the top's. The ``pclk``
-tree is not balanced with ``clk``, and in scan shift, where both are pulsed
-in phase, hold from ``pclk`` flip-flops into the input port's synchronizer
-misses by 357 ps at SS (``signoff/pending``). Both records are in
+tree is not balanced with ``clk``. In scan shift, where both are pulsed in
+phase, hold from ``pclk`` flip-flops into the first stage of the input
+port's synchronizer missed by 357 ps at SS on ``top-5``. That stage is off
+the chains, so its hold is released in shift (constraints chapter, section
+Crossings and asynchronous inputs), and the whole run on ``top-5`` then
+passed shift-mode hold with +26.4 ps at SS. Both records are in
 ``runs/lane_route.rst`` and ``runs/top_route.rst``.
 
 Clock gates stand behind ``dmvr_clock_gate`` and are instantiated in the RTL,
