@@ -730,7 +730,10 @@ at the 32x46 macros, which met one M5 strap of each rail with the core straps
 alone, and at leaf clock buffers in the rows beside the macros. With the grid
 above the lane drops 0.18% on each rail (run ``lane-6``), and the routed top
 of ``top-5`` dropped 1.31% on VDD and 1.42% on VSS against its 2.0%
-(``runs/lane_signoff.rst``, ``runs/top_signoff.rst``).
+(``runs/lane_signoff.rst``, ``runs/top_signoff.rst``). The project's own
+check adds the two levels' drops and scales the sum by 1.25. On the sign-off
+figures of ``lane-5`` and ``top-5`` it gives 2.40% on VDD and 2.56% on VSS
+against 3%.
 
 Port budgets and timing margins
 -------------------------------
@@ -757,21 +760,31 @@ Run          Stage                    Setup (ps)     Hold (ps)      Worst place
 ============ ======================== ============== ============== =============================
 ``lane-3``   detailed placement       +4.7                          final engine, tap products
 ``lane-5``   routed                   +30.1          +9.1           functional mode, SS and FF
+``lane-6``   routed                   +29.7          +8.5           functional mode, SS and FF
 ``top-3``    detailed placement       +26.5                         per-lane valid registers
 ``top-5``    routed                   -55.7          +8.8           chain starts at APB flops
+``top-6``    routed                   0.0            +9.5           lockup latches that borrow time
 ============ ======================== ============== ============== =============================
 
 These are the flow's own figures in the functional mode, at SS for setup and
-at SS and FF for hold (``runs/runs.csv``). The whole sign-off of run ``lane-5``
-passes slack in every mode at both corners. The top's misses are chain starts
-where a ``scan_in`` port feeds an APB flip-flop, whose crossing bound ignores
-the clock latency that the port delay includes, and no layout change can mend
-them (``runs/top_route.rst``). The chain order or the constraints of the scan
-inputs must change.
+at SS and FF for hold (``runs/runs.csv``). The misses of ``top-5`` were chain
+starts where a ``scan_in`` port feeds an APB flip-flop, whose crossing bound
+ignores the clock latency that the port delay includes
+(``runs/top_route.rst``). The scan inputs now take 10% of the core period
+outside shift (constraints of f1d71a7), and ``top-6`` was routed with them.
+
+Sign-off's figures come from its whole runs, on extracted parasitics in every
+mode at SS, TT and FF. Run ``lane-6`` passes slack everywhere with +35.2 ps of
+setup at SS and +8.1 ps of hold at FF. The whole run on ``top-5``, with the
+constraints of f1d71a7, passes slack everywhere with 0 ps of setup at a
+lockup latch that borrows time and +9.0 ps of hold at FF. At the top the
+lanes are timed from their views, so the paths across their boundary are
+timed flat by the project's own check (see Verification).
 
 LVT is the default threshold, and SLVT, which synthesis may use only where a
 path needs it, must stay at or below 35% of the cells at each level. The
-routed runs use 10.0% in the lane and 6.2% at the top.
+routed runs use 9.6% in the lane (``lane-6``) and 8.7% at the top
+(``top-6``).
 
 Limits compared with the decoder
 --------------------------------
