@@ -861,26 +861,29 @@ RTL assertions                    no lane takes a beat in reset, lane results   
                                   never overlap
 coverage                          lines and branches of the RTL under the bench     passes at both levels
 mutants                           sign-off's mutants of the RTL under the bench     pass at both levels
-equivalence                       placed and routed netlists against the RTL        lane proved, top open
-gate-level simulation             the bench on the final netlists                   lane passes, top not run
-sign-off                          every level and mode                              lane open on three checks,
-                                                                                    top not run whole
+equivalence                       placed and routed netlists against the RTL        passes at both levels,
+                                                                                    ``lane-6`` and ``top-5``
+gate-level simulation             the bench on the final netlists                   passes at both levels,
+                                                                                    ``lane-6`` and ``top-5``
+sign-off                          every level and mode                              lane passes (``lane-6``), top
+                                                                                    see below
 ================================= ================================================= ==============================
 
-Coverage passes at both levels. The lane's bench covers all 687 lines and
-252 of 254 branches in the whole sign-off of run ``lane-5``. At the top the
-bench covers 1,056 of 1,060 lines and 425 of 444 branches, on the RTL of
-commit 96594a5 with the eleven runs that the bench had before commit
-add9004. Coverage of the top has not been measured with the twelfth run.
+Coverage passes at both levels on the RTL of commit 96594a5 with all twelve
+runs. In the whole sign-off of run ``lane-6`` the bench covers all 687 lines
+of the lane (100%) and 252 of its 254 branches (99.2%). In the whole run on
+``top-5`` it covers 1,056 of the top's 1,060 lines (99.62%) and 425 of its
+444 branches (95.72%).
 
-Mutants are judged on the bench of commit add9004 and later.
+Mutants are judged on the bench of commit add9004 and later, in the same two
+runs.
 
-======== ================ ==================
-Level    All mutants      Control mutants
-======== ================ ==================
-lane     27 of 30         18 of 20
-top      28 of 30         18 of 20
-======== ================ ==================
+======== ========== ======================= =======================
+Level    Run        All mutants             Control mutants
+======== ========== ======================= =======================
+lane     ``lane-6`` 27 of 30 (90%)          18 of 20 (90%)
+top      ``top-5``  28 of 30 (93.3%)        18 of 20 (90%)
+======== ========== ======================= =======================
 
 Both levels pass the thresholds, but nine mutants survive and are weaknesses
 of the bench. In the lane they are a reset held off in the BIST read logic,
@@ -893,10 +896,13 @@ line-buffer clock gate of lane 0 opened early.
 ``make equivalence`` proves the stitched netlist of the lane's detailed
 placement equal to the RTL with ``scan_en`` at 0, and the top's netlist of
 global placement, before its chains are stitched, equal to its RTL with the
-lanes compared at their pins. In the lane's sign-off, equiv proves the final
-netlist equal to the synthesized one, but the rtl check still counts 592 of
-13,532 registers in ``u_search`` and ``u_final`` whose next states differ
-from the RTL, because synthesis has re-encoded them.
+lanes compared at their pins. Sign-off's equiv check proves each final
+netlist equal to its synthesized one, and its rtl check compares the final
+netlist with the RTL, both with ``scan_en`` at 0. At the top (run ``top-5``)
+the rtl check proves all 5,525 registers and 245 outputs, with the lanes'
+scan inputs also held at 0. In the lane (run ``lane-6``) it passes, but
+2,643 of its 43,170 compare points, in the retimed filters of ``u_final``,
+rest on 20,000 random cycles rather than a proof.
 
 The project's own checks stand in the Makefile (``make check-all``), with
 their scripts in ``scripts/checks/`` and their benches in ``tests/gate/``.
@@ -906,26 +912,54 @@ reports were missing.
 ======================= =========================================== ============================================
 Check                   What it covers                              State
 ======================= =========================================== ============================================
-``check-reset-x``       no control output unknown after the resets, passes on the RTL and the synthesized
-                        four-state                                  netlists
-``check-bist``          BIST through the TAP, clean and with a      passes on the synthesized netlists
-                        planted fault
-``check-scan-shift``    a shift through every chain of the map      not run on a stitched netlist
-``check-vt``            SLVT share of each level                    passes on the placed lane (6.6%) and top
-                                                                    (1.2%)
-``check-ir-sum``        the two levels' drops added at 1.25 times   not run, no top sign-off yet
-``check-flat-timing``   the top with its lanes flattened, every     misses on the synthesized netlists with
-                        mode and corner                             ideal wires (a trial), and not run on the
-                                                                    final netlists
+``check-reset-x``       no control output unknown after the resets, passes on the RTL and the final netlists
+                        four-state                                  of ``lane-6`` and ``top-6``, with no
+                                                                    unknown in 1,076 core, 96 APB and 51 TAP
+                                                                    samples
+``check-bist``          BIST through the TAP, clean and with a      passes on the final netlists of ``lane-6``
+                        planted fault                               and ``top-6``, where a fault in macro 3 of
+                                                                    lane 6 sets flag 75 alone
+``check-scan-shift``    a shift through every chain of the map      passes on the final netlists of ``lane-6``
+                                                                    and ``top-6``, none of 64 bits wrong on
+                                                                    any of the 16 chains
+``check-vt``            SLVT share of each level                    passes on the routed lane (9.6%) and top
+                                                                    (8.7%) of ``lane-6`` and ``top-6``
+``check-ir-sum``        the two levels' drops added at 1.25 times   passes on the sign-off figures of
+                                                                    ``lane-5`` and ``top-5`` (2.40% VDD,
+                                                                    2.56% VSS), not run on ``lane-6``
+``check-flat-timing``   the top with its lanes flattened, every     passes on the final netlists of ``lane-5``
+                        mode and corner                             and ``top-5`` (setup 0.0 ps at a latch
+                                                                    that borrows, hold +5.5 ps at FF), not
+                                                                    run on ``lane-6`` and ``top-6``
 ``check-clock-slew``    clock-tree slew against a clock-path limit  passes without measuring, because no SDC
                                                                     sets such a limit
 ======================= =========================================== ============================================
 
-The lane's whole sign-off of run ``lane-5`` passes every check but rtl,
-structure and ir (``signoff/pending``), which the sections above describe.
-The top has no whole sign-off run. A partial run on ``top-5`` misses setup by
-71 ps at a chain start and shift-mode hold by 357 ps from ``pclk`` into
-``clk`` (see Clocking, and Port budgets and timing margins). No
-gate-level, scan, BIST or four-state simulation has run on the final
-netlists of the top, and no power, IR, DRC or LVS figure of the top exists.
+The summed IR drop and flat timing of ``lane-6`` and ``top-6`` need the
+reports and parasitics of the top's whole run on ``top-6``, and are run after
+it.
+
+The lane's whole sign-off run on ``lane-6`` gives SIGNOFF PASS
+(``runs/lane_signoff.rst``). The top's first whole run, on ``top-5``, passed
+27 checks, among them crossings in every mode, slack in every mode and
+corner, IR drop (1.31% VDD, 1.42% VSS against 2%), power (479.2 mW), DRC
+with no judged marker and LVS. It failed only three. Structure failed on an
+allowance for the reserved window bits, which has since been removed, levels
+on the lane's verdict, which was then still a fail, and record because the
+run was not recorded (``runs/top_signoff.rst``). A whole run on ``top-6``,
+routed on the views of ``lane-6`` with the constraints of f1d71a7, was in
+progress when this was written.
+
+These points stay open:
+
+* The routed lane stands at 58.2% utilization against 54% (see Lane outline).
+* No SDC sets a slew limit on the clock paths, so ``check-clock-slew``
+  measures nothing.
+* The register files' Liberty is typical only, so every power and IR figure
+  is an estimate.
+* Sign-off's DRC deck runs on a sample of windows, 45 of the lane's 224 and
+  568 of the top's 2,838.
+* At the top, sign-off times the lanes from their views, and only the
+  project's own flat timing check times the paths across their boundary.
+
 The open items stand in ``signoff/pending`` and the runs in ``runs/``.
