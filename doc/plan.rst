@@ -901,8 +901,8 @@ netlist equal to its synthesized one, and its rtl check compares the final
 netlist with the RTL, both with ``scan_en`` at 0. At the top (run ``top-5``)
 the rtl check proves all 5,525 registers and 245 outputs, with the lanes'
 scan inputs also held at 0. In the lane (run ``lane-6``) it passes, but
-2,643 of its 43,170 compare points, in the retimed filters of ``u_final``,
-rest on 20,000 random cycles rather than a proof.
+2,643 of its 43,170 compare points, in the retimed filters, rest on 20,000
+random cycles rather than a proof.
 
 The project's own checks stand in the Makefile (``make check-all``), with
 their scripts in ``scripts/checks/`` and their benches in ``tests/gate/``.
