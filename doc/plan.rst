@@ -926,7 +926,8 @@ Check                   What it covers                              State
                                                                     (8.7%) of ``lane-6`` and ``top-6``
 ``check-ir-sum``        the two levels' drops added at 1.25 times   passes on the sign-off figures of
                                                                     ``lane-5`` and ``top-5`` (2.40% VDD,
-                                                                    2.56% VSS), not run on ``lane-6``
+                                                                    2.56% VSS), not run on ``lane-6`` and
+                                                                    ``top-6``
 ``check-flat-timing``   the top with its lanes flattened, every     passes on the final netlists of ``lane-5``
                         mode and corner                             and ``top-5`` (setup 0.0 ps at a latch
                                                                     that borrows, hold +5.5 ps at FF), not
@@ -943,10 +944,11 @@ The lane's whole sign-off run on ``lane-6`` gives SIGNOFF PASS
 (``runs/lane_signoff.rst``). The top's first whole run, on ``top-5``, passed
 27 checks, among them crossings in every mode, slack in every mode and
 corner, IR drop (1.31% VDD, 1.42% VSS against 2%), power (479.2 mW), DRC
-with no judged marker and LVS. It failed only three. Structure failed on an
-allowance for the reserved window bits, which has since been removed, levels
-on the lane's verdict, which was then still a fail, and record because the
-run was not recorded (``runs/top_signoff.rst``). A whole run on ``top-6``,
+with no judged marker and LVS. It failed three (``runs/top_signoff.rst``).
+Structure found that the top's allowance for the reserved window bits matched
+nothing, and that allowance has since been removed. Levels failed because the
+lane had not passed a whole run at the time, and record because the run's
+figures were not recorded. A whole run on ``top-6``,
 routed on the views of ``lane-6`` with the constraints of f1d71a7, was in
 progress when this was written.
 
