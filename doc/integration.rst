@@ -118,9 +118,10 @@ The flow writes these views from the routed layouts of runs ``lane-6`` and
 ``top-6`` (``runs/``). The lane is signed off, because its whole sign-off run
 on ``lane-6`` gives SIGNOFF PASS. The top's whole run on ``top-5`` passed 27
 checks, among them slack in every mode and corner, crossings, IR drop, DRC
-and LVS. It failed only on an allowance for the reserved window bits that
-has since been removed, on the lane's verdict, which was then still a fail,
-and on its missing record. The top's timing views have not been written.
+and LVS. It failed only three checks. An allowance for the reserved window
+bits matched nothing and has since been removed, the lane had not passed a
+whole run at the time, and the run was not recorded. The top's timing views
+have not been written.
 Treat the top's views as preliminary until the top passes a whole run. The
 open items are listed in ``signoff/pending``.
 
