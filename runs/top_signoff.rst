@@ -49,3 +49,68 @@ lvs, antenna, routing          pass (antenna: the kit has no rules)
 ============================== =========================================================
 
 Not run: flat timing across the boundary, which is the project's own check.
+
+Whole run on ``top-6``
+----------------------
+
+Run ``top-6`` was routed on the views and GDS of ``lane-6`` with the same
+constraints. Its whole run, ``signoff run signoff/dmvr_top.toml -j 8
+--record``, took 1 hour 45 minutes (6,304 s) after the lane's own whole run had
+passed, and gave SIGNOFF PASS with 29 checks passed. A first start of it was
+stopped after 15 minutes, because the open rows of the top in
+``signoff/pending`` were stale and failed every check that they named.
+
+============================== ======================= =======================
+Figure                         ``top-5``               ``top-6``
+============================== ======================= =======================
+worst setup slack              0 ps (latch borrows)    0 ps (latch borrows)
+worst hold slack               +9.0 ps, FF             +7.5 ps, FF
+shift setup slack (SS)         +736.7 ps               +743.5 ps
+port skew, core clock          33.8 ps                 33.7 ps
+clock slew at the registers    44.4 ps                 44.9 ps
+static IR drop                 1.31% VDD, 1.42% VSS    1.31% VDD, 1.42% VSS
+power on the workload (TT)     479.2 mW                480.4 mW
+judged DRC markers             0                       0
+verdict                        FAIL (structure,        PASS
+                               levels, record)
+============================== ======================= =======================
+
+Own checks on the final netlists
+--------------------------------
+
+``make -k check-all`` on the netlists and parasitics that sign-off wrote for
+``lane-6`` and ``top-6``:
+
+================== ==============================================================
+Check              Result
+================== ==============================================================
+check-reset-x      pass: no unknown in 1,076 core, 96 APB and 51 TAP samples
+check-bist         pass: no flag in the clean run, flag 75 alone with the fault
+                   planted in lane 6, macro 3
+check-scan-shift   pass: 16 chains of 7,077 or 7,078 flip-flops, 0 of 64 bits
+                   wrong on each
+check-vt           pass
+check-ir-sum       pass: 2.00% on VSS and 1.85% on VDD at 1.25 times the
+                   signed-off power, 1.57% and 1.45% in the stated case
+check-clock-slew   pass, with nothing to measure, since no SDC sets a
+                   clock-path slew limit
+check-flat-timing  FAIL
+================== ==============================================================
+
+Flat timing reads both netlists with each lane's parasitics at its eight
+places. It misses in func, capture and bist::
+
+    func     SS       -0.0307   -0.0307    0.0046     -0.053      0.000     0.0046  hold_into/u_lane_5 MISS
+      setup: u_lane_6/u_bist.bist_fail[0]$_DFF_P_/QN -> u_bist_ctrl.pair_fail[3][0]$_DFF_P_/D
+    func     FF        0.0673    0.3050   -0.0107      0.000     -0.611    -0.0107  hold_into/u_lane_5 MISS
+      hold: u_input_spine.branch_win_data[780]$_DFF_P_/QN -> u_lane_5/u_input.row_l1[38]$_DFF_P_/D
+
+The hold misses also appear in shift at FF. Every other lane's inputs hold by
++6.8 ps or more, and every lane's outputs by +92.6 ps or more. On ``top-5``
+with ``lane-5`` the same check passed (+5.5 ps of hold at FF, 0 ps of
+setup). Sign-off times the lanes from their timing views, and it passes both
+paths on ``top-6``. So the views read these boundary paths 10 to 40 ps better
+than the flat netlist does. The cause has not been traced. It may be the
+clock pin's slew, which the views, written without a driving cell, take as
+ideal. The next run must find it, and then either write the views to match
+the flat netlist or give the top's repair a boundary margin of that size.
