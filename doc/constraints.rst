@@ -247,27 +247,28 @@ OA222 with a consensus term, so ``rst_n`` still reached the root registers
 while ``test_mode`` was held at 0. Since commit 96594a5 the bypass is built
 from two kit cells in ``rtl/dmvr_reset_bypass.sv``, and the check passes at
 both levels on the routed layouts. The lane has no crossing (run ``lane-6``),
-and at the top all 13 items pass in every mode (run ``top-5``). Sign-off
+and at the top all 13 items pass in every mode (runs ``top-5`` and
+``top-6``). Sign-off
 accepts the test-mode entry of the two resets and the entry of ``trst_n`` on
 their written reasons, without verifying them.
 
 The whole sign-off runs timed these constraints on the routed layouts with
 extracted parasitics, in every mode at the SS, TT and FF corners.
 
-================================ ======================= =======================
-Figure                           ``lane-6``              ``top-5``
-================================ ======================= =======================
-worst setup slack                +35.2 ps (SS)           0 ps (SS and TT), at a
-                                                         lockup latch that
-                                                         borrows time
-worst hold slack                 +8.1 ps (FF)            +9.0 ps (FF)
-setup slack in ``shift``         +885.6 ps (SS)          +736.7 ps (SS)
-port skew of ``clk``             8.5 ps                  33.8 ps (SS)
-clock slew at the registers      38.5 ps                 44.4 ps (TT)
-================================ ======================= =======================
+================================ ================ ================ ================
+Figure                           ``lane-6``       ``top-5``        ``top-6``
+================================ ================ ================ ================
+worst setup slack                +35.2 ps (SS)    0 ps (SS, TT)    0 ps (SS, TT)
+worst hold slack                 +8.1 ps (FF)     +9.0 ps (FF)     +7.5 ps (FF)
+setup slack in ``shift``         +885.6 ps (SS)   +736.7 ps (SS)   +743.5 ps (SS)
+port skew of ``clk``             8.5 ps           33.8 ps          33.7 ps
+clock slew at the registers      38.5 ps          44.4 ps          44.9 ps
+================================ ================ ================ ================
 
-Sdc, constrained, exceptions, clocks, parasitics and electrical passed in both
-runs, and slack passed in every mode and corner. No mode sets a slew limit on
+The top's worst setup path ends at a lockup latch that borrows time. Hold
+slack is counted after the 8 ps of hold uncertainty. Sdc, constrained,
+exceptions, clocks, parasitics and electrical passed in all three runs, and
+slack passed in every mode and corner. No mode sets a slew limit on
 the clock paths (``set_max_transition -clock_path``), so only sign-off's own
 bound of 60 ps on the clock slew at the registers applies.
 
@@ -277,4 +278,4 @@ with its lanes flattened and their parasitics. On the final netlists of
 ``lane-5`` and ``top-5`` it passed in all four modes at SS and FF, with a
 worst setup slack of 0.0 ps at a lockup latch that borrows time and a worst
 hold slack of +5.5 ps at FF. It has not been run on ``lane-6`` and ``top-6``,
-because it needs the parasitics that the top's whole run writes.
+whose parasitics the top's whole run on ``top-6`` has only now written.
