@@ -277,5 +277,11 @@ project's own flat timing check (``make check-flat-timing``) times the top
 with its lanes flattened and their parasitics. On the final netlists of
 ``lane-5`` and ``top-5`` it passed in all four modes at SS and FF, with a
 worst setup slack of 0.0 ps at a lockup latch that borrows time and a worst
-hold slack of +5.5 ps at FF. It has not been run on ``lane-6`` and ``top-6``,
-whose parasitics the top's whole run on ``top-6`` has only now written.
+hold slack of +5.5 ps at FF. On the final netlists of ``lane-6`` and
+``top-6`` it misses at two places on the lane boundary. Setup misses by
+30.7 ps at SS in ``func``, ``capture`` and ``bist``, from
+``u_lane_6/u_bist.bist_fail[0]`` into ``u_bist_ctrl.pair_fail[3][0]``. Hold
+misses by 10.7 ps at FF in every mode but ``shift`` at SS, from the input
+spine into the input registers of ``u_lane_5``. Sign-off passes both paths
+from the lanes' timing views, and why the views and the flat netlist differ
+has not been traced. The miss stands in ``signoff/pending``.
