@@ -281,7 +281,7 @@ hold slack of +5.5 ps at FF. On the final netlists of ``lane-6`` and
 ``top-6`` it misses at two places on the lane boundary. Setup misses by
 30.7 ps at SS in ``func``, ``capture`` and ``bist``, from
 ``u_lane_6/u_bist.bist_fail[0]`` into ``u_bist_ctrl.pair_fail[3][0]``. Hold
-misses by 10.7 ps at FF in every mode but ``shift`` at SS, from the input
-spine into the input registers of ``u_lane_5``. Sign-off passes both paths
+misses by 10.7 ps at FF in all four modes, from the input spine into the
+input registers of ``u_lane_5``. Sign-off passes both paths
 from the lanes' timing views, and why the views and the flat netlist differ
 has not been traced. The miss stands in ``signoff/pending``.
