@@ -115,15 +115,13 @@ chain map           the cells of each scan chain in shift order
 =================== ======================================================================
 
 The flow writes these views from the routed layouts of runs ``lane-6`` and
-``top-6`` (``runs/``). The lane is signed off, because its whole sign-off run
-on ``lane-6`` gives SIGNOFF PASS. The top's whole run on ``top-5`` passed 27
-checks, among them slack in every mode and corner, crossings, IR drop, DRC
-and LVS. It failed only three checks. An allowance for the reserved window
-bits matched nothing and has since been removed, the lane had not passed a
-whole run at the time, and the run was not recorded. The top's timing views
-have not been written.
-Treat the top's views as preliminary until the top passes a whole run. The
-open items are listed in ``signoff/pending``.
+``top-6`` (``runs/``). The whole sign-off runs on ``lane-6`` and ``top-6``
+both give SIGNOFF PASS, with slack in every mode and corner, crossings, IR
+drop, DRC and LVS among their checks. The project's own checks pass on these
+layouts too, except flat timing across the lane boundary, which misses setup
+by 30.7 ps and hold by 10.7 ps (constraints chapter, section What was run).
+The block is therefore not yet signed off, and that miss is listed in
+``signoff/pending``. The top's timing views have not been written.
 
 Sign-off's DRC deck runs on a sample of windows, 45 of the lane's 224 and 568
 of the top's 2,838, so the rest of the layout has not been checked for DRC.
@@ -143,8 +141,8 @@ estimates.
   each active macro, added to what their typical-only Liberty gives, so every
   power and IR figure is an estimate and errs high.
 * Sign-off measures power on the workload at TT. The lane takes 56.4 mW
-  (run ``lane-6``), and the top 479.2 mW with its eight lanes (run ``top-5``),
-  of which 451.3 mW are the lanes'.
+  (run ``lane-6``), and the top 480.4 mW with its eight lanes (run ``top-6``),
+  of which 451.4 mW are the lanes'.
 * The lane's outline (158.382 x 138.240 um) is derived from its synthesis and
   placement, and the top's (423.360 x 652.320 um) from the lane's
   (specification, section Floorplan). The routed lane of run ``lane-6``
@@ -152,7 +150,7 @@ estimates.
   That stays open, so both outlines may still move.
 * The latency and throughput figures come from RTL simulation. Gate-level
   simulation of the twelve bench runs passes on the lane's final netlist in
-  run ``lane-6`` and on the top's in run ``top-5``.
+  run ``lane-6`` and on the top's in run ``top-6``.
 
 Limits
 ------
