@@ -732,8 +732,8 @@ above the lane drops 0.18% on each rail (run ``lane-6``), and the routed top
 of ``top-5`` dropped 1.31% on VDD and 1.42% on VSS against its 2.0%
 (``runs/lane_signoff.rst``, ``runs/top_signoff.rst``). The project's own
 check adds the two levels' drops and scales the sum by 1.25. On the sign-off
-figures of ``lane-5`` and ``top-5`` it gives 2.40% on VDD and 2.56% on VSS
-against 3%.
+figures of ``lane-6`` and ``top-6`` it gives 1.85% on VDD and 2.00% on VSS
+against 3% (2.40% and 2.56% on ``lane-5`` and ``top-5``).
 
 Port budgets and timing margins
 -------------------------------
@@ -777,9 +777,12 @@ Sign-off's figures come from its whole runs, on extracted parasitics in every
 mode at SS, TT and FF. Run ``lane-6`` passes slack everywhere with +35.2 ps of
 setup at SS and +8.1 ps of hold at FF. The whole run on ``top-5``, with the
 constraints of f1d71a7, passes slack everywhere with 0 ps of setup at a
-lockup latch that borrows time and +9.0 ps of hold at FF. At the top the
-lanes are timed from their views, so the paths across their boundary are
-timed flat by the project's own check (see Verification).
+lockup latch that borrows time and +9.0 ps of hold at FF, and the whole run
+on ``top-6`` with 0 ps at such a latch and +7.5 ps of hold at FF. At the top
+the lanes are timed from their views, so the paths across their boundary are
+timed flat by the project's own check. On ``lane-6`` and ``top-6`` that check
+misses setup by 30.7 ps and hold by 10.7 ps at the lane boundary (see
+Verification).
 
 LVT is the default threshold, and SLVT, which synthesis may use only where a
 path needs it, must stay at or below 35% of the cells at each level. The
@@ -862,27 +865,27 @@ RTL assertions                    no lane takes a beat in reset, lane results   
 coverage                          lines and branches of the RTL under the bench     passes at both levels
 mutants                           sign-off's mutants of the RTL under the bench     pass at both levels
 equivalence                       placed and routed netlists against the RTL        passes at both levels,
-                                                                                    ``lane-6`` and ``top-5``
+                                                                                    ``lane-6`` and ``top-6``
 gate-level simulation             the bench on the final netlists                   passes at both levels,
-                                                                                    ``lane-6`` and ``top-5``
-sign-off                          every level and mode                              lane passes (``lane-6``), top
-                                                                                    see below
+                                                                                    ``lane-6`` and ``top-6``
+sign-off                          every level and mode                              passes at both levels,
+                                                                                    ``lane-6`` and ``top-6``
 ================================= ================================================= ==============================
 
 Coverage passes at both levels on the RTL of commit 96594a5 with all twelve
 runs. In the whole sign-off of run ``lane-6`` the bench covers all 687 lines
-of the lane (100%) and 252 of its 254 branches (99.2%). In the whole run on
-``top-5`` it covers 1,056 of the top's 1,060 lines (99.62%) and 425 of its
-444 branches (95.72%).
+of the lane (100%) and 252 of its 254 branches (99.2%). In the whole runs on
+``top-5`` and ``top-6`` it covers 1,056 of the top's 1,060 lines (99.62%) and
+425 of its 444 branches (95.72%).
 
-Mutants are judged on the bench of commit add9004 and later, in the same two
+Mutants are judged on the bench of commit add9004 and later, in the same
 runs.
 
 ======== ========== ======================= =======================
 Level    Run        All mutants             Control mutants
 ======== ========== ======================= =======================
 lane     ``lane-6`` 27 of 30 (90%)          18 of 20 (90%)
-top      ``top-5``  28 of 30 (93.3%)        18 of 20 (90%)
+top      ``top-6``  28 of 30 (93.3%)        18 of 20 (90%)
 ======== ========== ======================= =======================
 
 Both levels pass the thresholds, but nine mutants survive and are weaknesses
@@ -898,8 +901,8 @@ placement equal to the RTL with ``scan_en`` at 0, and the top's netlist of
 global placement, before its chains are stitched, equal to its RTL with the
 lanes compared at their pins. Sign-off's equiv check proves each final
 netlist equal to its synthesized one, and its rtl check compares the final
-netlist with the RTL, both with ``scan_en`` at 0. At the top (run ``top-5``)
-the rtl check proves all 5,525 registers and 245 outputs, with the lanes'
+netlist with the RTL, both with ``scan_en`` at 0. At the top (runs ``top-5``
+and ``top-6``) the rtl check proves all 5,525 registers and 245 outputs, with the lanes'
 scan inputs also held at 0. In the lane (run ``lane-6``) it passes, but
 2,643 of its 43,170 compare points, in the retimed filters, rest on 20,000
 random cycles rather than a proof.
@@ -925,20 +928,24 @@ Check                   What it covers                              State
 ``check-vt``            SLVT share of each level                    passes on the routed lane (9.6%) and top
                                                                     (8.7%) of ``lane-6`` and ``top-6``
 ``check-ir-sum``        the two levels' drops added at 1.25 times   passes on the sign-off figures of
-                                                                    ``lane-5`` and ``top-5`` (2.40% VDD,
-                                                                    2.56% VSS), not run on ``lane-6`` and
-                                                                    ``top-6``
-``check-flat-timing``   the top with its lanes flattened, every     passes on the final netlists of ``lane-5``
-                        mode and corner                             and ``top-5`` (setup 0.0 ps at a latch
-                                                                    that borrows, hold +5.5 ps at FF), not
-                                                                    run on ``lane-6`` and ``top-6``
+                                                                    ``lane-6`` and ``top-6`` (1.85% VDD,
+                                                                    2.00% VSS)
+``check-flat-timing``   the top with its lanes flattened, every     misses on the final netlists of
+                        mode and corner                             ``lane-6`` and ``top-6`` (setup -30.7 ps
+                                                                    at SS, hold -10.7 ps at FF), passed on
+                                                                    ``lane-5`` and ``top-5``
 ``check-clock-slew``    clock-tree slew against a clock-path limit  passes without measuring, because no SDC
                                                                     sets such a limit
 ======================= =========================================== ============================================
 
-The summed IR drop and flat timing of ``lane-6`` and ``top-6`` need the
-reports and parasitics of the top's whole run on ``top-6``, and are run after
-it.
+Flat timing of ``top-6`` misses at two places on the lane boundary. Setup
+misses by 30.7 ps at SS in ``func``, ``capture`` and ``bist``, from the BIST
+fail flag of ``u_lane_6`` into ``u_bist_ctrl``. Hold misses by 10.7 ps at FF
+in all four modes, from the input spine into the input registers of
+``u_lane_5``. Sign-off passes both paths from the lanes' timing views, and
+why the two differ has not been traced. On ``lane-5`` and ``top-5`` the same
+check passed with 0.0 ps of setup at a latch that borrows time and +5.5 ps
+of hold at FF.
 
 The lane's whole sign-off run on ``lane-6`` gives SIGNOFF PASS
 (``runs/lane_signoff.rst``). The top's first whole run, on ``top-5``, passed
@@ -948,12 +955,17 @@ with no judged marker and LVS. It failed three (``runs/top_signoff.rst``).
 Structure found that the top's allowance for the reserved window bits matched
 nothing, and that allowance has since been removed. Levels failed because the
 lane had not passed a whole run at the time, and record because the run's
-figures were not recorded. A whole run on ``top-6``,
-routed on the views of ``lane-6`` with the constraints of f1d71a7, was in
-progress when this was written.
+figures were not recorded. The whole run on ``top-6``, routed on the views
+of ``lane-6`` with the constraints of f1d71a7, gives SIGNOFF PASS with 29
+checks passed. Its worst setup slack is 0 ps at a lockup latch that borrows
+time and its worst hold slack +7.5 ps at FF. It drops 1.31% on VDD and
+1.42% on VSS against 2%, takes 480.4 mW on the workload and has no judged DRC
+marker (``runs/top_signoff.rst``). Both levels pass sign-off, but the design
+is not signed off while the flat timing check misses.
 
 These points stay open:
 
+* Flat timing misses at the lane boundary, as described above.
 * The routed lane stands at 58.2% utilization against 54% (see Lane outline).
 * No SDC sets a slew limit on the clock paths, so ``check-clock-slew``
   measures nothing.
