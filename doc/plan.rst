@@ -951,7 +951,7 @@ The lane's whole sign-off run on ``lane-6`` gives SIGNOFF PASS
 (``runs/lane_signoff.rst``). The top's first whole run, on ``top-5``, passed
 27 checks, among them crossings in every mode, slack in every mode and
 corner, IR drop (1.31% VDD, 1.42% VSS against 2%), power (479.2 mW), DRC
-with no judged marker and LVS. It failed three (``runs/top_signoff.rst``).
+with no judged marker and LVS. It failed three checks (``runs/top_signoff.rst``).
 Structure found that the top's allowance for the reserved window bits matched
 nothing, and that allowance has since been removed. Levels failed because the
 lane had not passed a whole run at the time, and record because the run's
