@@ -157,7 +157,7 @@ $(OUT)/final.gds: $(OUT)/final.def $(FLOW_DIR)/merge_gds.py $(MACRO_GDS_FILES)
 	  --allow-empty $(GDS_ALLOW_EMPTY) --out $@ 2>&1 | tee $(LOGS)/gds.log
 
 # Timing views of the routed block, one corner a session
-$(OUT)/$(DESIGN)_%.lib: $(OUT)/8_final.odb $(FLOW_DIR)/views.tcl
+$(OUT)/$(DESIGN)_%.lib: $(OUT)/8_final.odb $(FLOW_DIR)/views.tcl $(SDC_FILES)
 	VIEW_CORNER=$* STAGE_INPUT=$(abspath $<) $(RUN_LAYOUT) $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOGS)/view_$*.log
 
 # Trial views of a placed block, which the level above synthesizes with
