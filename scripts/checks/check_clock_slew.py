@@ -20,9 +20,10 @@ def sets_clock_limit(sdc):
     return any(re.search(r"\bset_max_transition\b.*-clock_path\b", line) for line in lines)
 
 
-# Seen to fail on a bad input: a copy of the constraints with a clock-path
+# Seen to fail on bad inputs: a copy of the constraints with a clock-path
 # limit of 60 ps, on the synthesized netlists without a clock tree, put
-# 83,273 clock pins over it.
+# 83,273 clock pins over it, and the constraints of the lane without the
+# limit failed before any session ran.
 def main():
     parser = argparse.ArgumentParser(description="Read the slew at every clock-tree pin where the constraints limit it.")
     parser.add_argument("--constraints", required=True, type=Path, help="folder of every level's constraints")
@@ -44,15 +45,17 @@ def main():
         return 1
     print("check-clock-slew: read " + " ".join(str(path) for path in files))
     limited = sorted({path.relative_to(args.constraints).parts[0] for path in files if sets_clock_limit(path)})
-    if not limited:
-        print("check-clock-slew: no SDC sets set_max_transition -clock_path, so there is no clock slew limit of the project's own to measure")
-        print("PASS check-clock-slew")
-        return 0
+    netlists = pairs(args.level)
+    unlimited = sorted(set(netlists) - set(limited))
+    if not netlists or unlimited:
+        print(f"check-clock-slew: no SDC of {', '.join(unlimited) or 'any level'} sets set_max_transition -clock_path, "
+              "so there is no clock slew limit to measure")
+        print("FAIL check-clock-slew")
+        return 1
     print(f"check-clock-slew: clock-path slew limits in the constraints of {', '.join(limited)}")
 
     passed = True
     try:
-        netlists = pairs(args.level)
         spefs = pairs(args.spef)
         modes = pairs(args.mode)
         for level in limited:

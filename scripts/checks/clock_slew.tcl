@@ -24,8 +24,13 @@ dict for {name value} $limits {
 }
 
 # Compare the slew of every leaf pin on a clock network with its clocks' limits
+# A lane's clock pin at the top is read at the loads inside the lane, which
+# share its net.
 set pins [get_pins -hierarchical -filter "is_clock == 1 && is_hierarchical == 0" *]
 puts "SLEW pins [llength $pins]"
+if {[llength $pins] == 0} {
+  error "no clock pin found"
+}
 set over 0
 set worst_margin ""
 foreach pin $pins {
