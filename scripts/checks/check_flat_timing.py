@@ -21,7 +21,9 @@ def pairs(entries, what):
 # Seen to fail on a bad input: the synthesized netlists, without a clock
 # tree or parasitics, missed setup by 28 ns and hold by 26 ns in func at SS.
 # A copy of the routed lane's parasitics without 500 of its nets left 4,000
-# loaded nets unannotated in func at SS, which failed the check.
+# loaded nets unannotated in func at SS, which failed the check. The final
+# netlists of top-6 and lane-6 failed on setup at the edge of u_lane_6
+# (-30.7 ps at SS) and hold into u_lane_5 (-10.7 ps at FF).
 def main():
     parser = argparse.ArgumentParser(description="Time the top flat with its lanes in every mode and corner.")
     parser.add_argument("--top-netlist", required=True, type=Path)
@@ -97,6 +99,8 @@ def main():
     for mode, corner, figures, seconds in rows:
         edges = {name: float(value[0]) for name, value in figures.items()
                  if name.startswith("hold_") and "/" in name and value[0] != "none"}
+        setup_edges = {name: float(value[0]) for name, value in figures.items()
+                       if name.startswith("setup_") and "/" in name and value[0] != "none"}
         missing = [name for name in ("setup", "setup_past_latches", "hold") if figures.get(name, ["none"])[0] == "none"]
         missing += [name for name, value in figures.items() if "/" in name and value[0] == "none"]
         if missing:
@@ -115,7 +119,8 @@ def main():
         setup, hold = float(figures["setup"][0]), float(figures["hold"][0])
         flop_setup = float(figures["setup_past_latches"][0])
         worst_edge = min(edges, key=edges.get)
-        verdict = setup >= 0 and flop_setup >= 0 and hold >= 0 and edges[worst_edge] >= 0
+        worst_setup_edge = min(setup_edges, key=setup_edges.get)
+        verdict = setup >= 0 and flop_setup >= 0 and hold >= 0 and edges[worst_edge] >= 0 and setup_edges[worst_setup_edge] >= 0
         passed &= verdict
         print(f"{mode:8} {corner:6} {setup:9.4f} {flop_setup:9.4f} {hold:9.4f} {float(figures['setup_tns'][0]):10.3f} "
               f"{float(figures['hold_tns'][0]):10.3f} {edges[worst_edge]:10.4f}  {worst_edge} "
@@ -126,6 +131,15 @@ def main():
         print(f"  hold: {' '.join(figures['hold'][1:])}")
         if edges[worst_edge] < 0:
             print(f"  edge hold: {' '.join(figures[worst_edge][1:])}")
+        if setup_edges[worst_setup_edge] < 0:
+            print(f"  edge setup: {' '.join(figures[worst_setup_edge][1:])}")
+
+        # List the worst slack at each lane's edge
+        lanes = sorted({name.split("/", 1)[1] for name in edges})
+        for lane in lanes:
+            setups = [setup_edges[key] for key in (f"setup_into/{lane}", f"setup_out_of/{lane}") if key in setup_edges]
+            holds = [edges[key] for key in (f"hold_into/{lane}", f"hold_out_of/{lane}") if key in edges]
+            print(f"  {lane}: edge setup {min(setups):.4f} ns, edge hold {min(holds):.4f} ns")
     if trial:
         print("check-flat-timing: figures on ideal wires without a clock tree are a trial only")
         passed = False

@@ -66,10 +66,12 @@ puts "FLAT setup_past_latches $past_latches"
 puts [format "FLAT setup_tns %.4f" [expr {[total_negative_slack -max] * $time_scale}]]
 puts [format "FLAT hold_tns %.4f" [expr {[total_negative_slack -min] * $time_scale}]]
 
-# Report hold into and out of each lane, where the chains cross in shift
+# Report both sides into and out of each lane
 foreach lane $lanes {
   set name [get_full_name $lane]
   report_side min "hold_into/$name" -through [get_pins $name/* -filter "direction == input"]
   report_side min "hold_out_of/$name" -through [get_pins $name/* -filter "direction == output"]
+  report_side max "setup_into/$name" -through [get_pins $name/* -filter "direction == input"]
+  report_side max "setup_out_of/$name" -through [get_pins $name/* -filter "direction == output"]
 }
 puts "FLAT done"
