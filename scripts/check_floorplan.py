@@ -256,6 +256,24 @@ def check_vt_share(layout, checker):
                    f"{slvt} of {len(logic)} cells, {share:.1f}%, at most 35%")
 
 
+def read_chain_map(path):
+    """A level's own chains by scan output: the scan input each starts from and its flop count."""
+    try:
+        data = json.loads(pathlib.Path(path).read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise CheckError(f"cannot read the chain map {path}: {error}")
+    chains = data.get("chains") if isinstance(data, dict) else None
+    if not isinstance(chains, list) or not chains:
+        raise CheckError(f"{path} lists no chains")
+    mapped = {}
+    for chain in chains:
+        numbers = [chain.get(key) for key in ("scan_in", "scan_out", "flops")]
+        if not all(isinstance(number, int) and number >= 0 for number in numbers):
+            raise CheckError(f"{path}: a chain has no scan_in, scan_out and flop count")
+        mapped[chain["scan_out"]] = (chain["scan_in"], chain["flops"])
+    return data.get("design"), mapped
+
+
 def read_lane_map(path):
     """Each lane segment by its scan output: the scan input it starts from and its flop count."""
     if not path:
@@ -280,7 +298,7 @@ def read_lane_map(path):
     return data.get("design"), segments
 
 
-def check_scan(layout, settings, directions, lane_map, checker):
+def check_scan(layout, settings, directions, lane_map, chain_map, checker):
     kept_off = settings.get("SCAN_EXCLUDE", "").split()
     plain = [name for name, part in layout.cells().items()
              if re.match(r"DFF", part["master"])
@@ -393,11 +411,26 @@ def check_scan(layout, settings, directions, lane_map, checker):
     checker.report("scan chains traced", not broken,
                    f"{chains} chains from scan_in to scan_out" if not broken
                    else f"chains {broken} do not run from scan_in to scan_out")
-    if not broken:
-        spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+
+    # Judge the lengths on the chain map that the stitching stage wrote, once
+    # the layout is seen to hold it. Seen to fail on a bad input: a copy of
+    # the top's map with 6,900 flops on chain 3 printed FAIL for the map
+    # (differs on chains [3]) and for the lengths (2.51% apart).
+    map_design, mapped = chain_map
+    differ = [chain for chain in range(chains)
+              if chain >= len(lengths) or mapped.get(chain) != (chain, lengths[chain])]
+    held = map_design == settings.get("DESIGN") and len(mapped) == chains and not differ
+    checker.report("scan chain map", held,
+                   f"the map of {map_design} gives the {chains} chains that the layout holds" if held
+                   else f"the map of {map_design} lists {len(mapped)} chains and differs from the layout "
+                        f"on chains {differ}")
+    mapped_lengths = [flops for _, flops in mapped.values()]
+    if mapped_lengths:
+        spread = 100.0 * (max(mapped_lengths) - min(mapped_lengths)) / max(mapped_lengths)
         checker.report("scan chain lengths", spread <= 2.0,
-                       f"{min(lengths)} to {max(lengths)} flops, {spread:.1f}% apart, at most 2%"
-                       + (", lane segments counted" if lanes else ""))
+                       f"{min(mapped_lengths)} to {max(mapped_lengths)} flops in the map, {spread:.2f}% apart, "
+                       f"at most 2%" + (", lane segments counted" if lanes else ""))
+    if not broken:
         checker.report("scan flops on chains", own_flops == len(flops),
                        f"{own_flops} of {len(flops)} scan flops on the chains")
     if lanes:
@@ -515,6 +548,7 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lane-map", help="chain map of the lane, where the chains pass lanes (default SCAN_LANE_MAP)")
+    parser.add_argument("--map", help="chain map of the level (default chains.json beside the DEF)")
     args = parser.parse_args()
 
     checker = Checker()
@@ -539,7 +573,12 @@ def main():
         if lane_map_path or any(part["master"] == "dmvr_lane" for part in layout.macros().values()):
             print(f"check_floorplan: lane segments from {lane_map_path or 'no lane chain map'}")
             lane_map = read_lane_map(lane_map_path)
-        check_scan(layout, settings, directions, lane_map, checker)
+        chain_map = (None, {})
+        if int(settings.get("SCAN_CHAINS", "0")) > 0:
+            map_path = args.map or pathlib.Path(args.def_file).parent / "chains.json"
+            print(f"check_floorplan: chains from {map_path}")
+            chain_map = read_chain_map(map_path)
+        check_scan(layout, settings, directions, lane_map, chain_map, checker)
     except (CheckError, KeyError, ValueError, OSError) as error:
         print(f"FAIL input: {error!r}")
         return 1
