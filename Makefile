@@ -5,6 +5,7 @@
 # make LEVEL=dmvr_top final gds top routed on the lane's views
 # make check images             floorplan check and pictures of the level
 # make equivalence              proof of the placed netlist against the RTL
+# make handoff                  views of both routed levels in build/handoff
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -26,6 +27,7 @@ STAMP := python3 scripts/stamp.py
 include tools/tools.mk
 include flow/asap7.mk
 include flow/$(LEVEL).mk
+include flow/handoff.mk
 
 # Sources and constraints
 RTL := rtl/dmvr_pkg.sv $(filter-out rtl/dmvr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -110,8 +112,8 @@ $(eval $(call stage,5_1_global,global_place.tcl,$(OUT)/4_scan.odb,$(PLACE_SETTIN
 
 # --- Scan chains -------------------------------------------------------------
 # Stitched by location after global placement, and traced in the stitched
-# netlist for the chain map. make chain-map copies the readable map to
-# doc/chains/.
+# netlist for the chain map. make chain-map writes the readable report of
+# both routed levels to doc/chains/.
 
 .PHONY: stitch chain-map
 stitch: $(OUT)/5_1_stitch.odb
@@ -134,9 +136,10 @@ ifneq ($(LEVEL),dmvr_lane)
 $(SCAN_LANE_MAP): $(LANE_VIEWS)/dmvr_lane.lef ;
 endif
 
-chain-map: $(OUT)/chains.json
+chain-map:
 	mkdir -p doc/chains
-	cp $(OUT)/chains.txt doc/chains/$(DESIGN).txt
+	python3 scripts/chain_report.py --lane $(BUILD)/dmvr_lane --top $(BUILD)/dmvr_top --out doc/chains \
+	  --lef $(CELL_LEF_FILES) $(filter-out %/dmvr_lane.lef,$(MACRO_LEF_FILES)) $(BUILD)/dmvr_lane/dmvr_lane.lef
 
 # --- Layout stages after stitching -------------------------------------------
 
@@ -213,6 +216,18 @@ routed-images: $(OUT)/final.def
 	  openroad -exit -no_splash $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/routed_image.log
 	pngquant --force --output $(ROUTED_IMAGE) 8 $(OUT)/routed.png
 
+# Count the cells that the clock tree, repair and fill add after detailed
+# placement, by kind and mode. The stage databases are read as they are and
+# never rebuilt, so a missing one fails the count.
+ADDED_STAGES := 5_2_detail 6_cts 7_1_groute 7_2_route 8_final
+
+.PHONY: added-cells
+added-cells: | $(REPORTS) $(LOGS)
+	for stage in $(ADDED_STAGES); do \
+	  ADDED_STAGES='$(ADDED_STAGES)' STAGE_INPUT=$(abspath $(OUT))/$$stage.odb \
+	    $(RUN_LAYOUT) $(FLOW_DIR)/count_added.tcl || exit 1; \
+	done 2>&1 | tee $(LOGS)/added_cells.log
+
 versions:
 	$(TOOL_VERSIONS)
 
@@ -236,6 +251,7 @@ signoff:
 	$(MAKE) LEVEL=dmvr_top final gds
 	signoff run signoff/dmvr_top.toml -j $(SIGNOFF_RUN_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/dmvr_top.log || true
 	$(MAKE) -k check-all 2>&1 | tee $(SIGNOFF_LOGS)/checks.log || true
+	$(MAKE) handoff
 	cmp $(BUILD)/dmvr_top/power_sources.toml flow/dmvr_top/power_sources.toml
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/dmvr_lane.log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/dmvr_top.log
@@ -251,7 +267,7 @@ signoff:
 
 include tools/sim.mk
 
-.PHONY: check-all check-reset-x check-bist check-scan-shift check-vt check-ir-sum check-flat-timing check-clock-slew
+.PHONY: check-all check-reset-x check-bist check-scan-shift check-vt check-ir-sum check-flat-timing check-clock-slew ir-report
 
 CHECKS_OUT ?= $(BUILD)/checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -290,8 +306,17 @@ RTL_SOURCES := -f tests/gate/top_rtl.f -f tests/gate/rtl_cells.f
 # Libraries of the timing checks at the slow corner, the others derived from them
 TIMING_LIBS = $(SLOW_LIB_FILES) $(DRIVER_LIB_FILES) $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 
-BIST_FAULT ?= +fault_lane=6 +fault_macro=3
+# Planted faults of the BIST runs, as LANE:MACRO:ADDRESS:BIT:VALUE. The spread
+# run puts macro m in lane m mod 8 at 0 and the mirror run in lane 7 - m mod 8
+# at 1, so every lane and every macro position fails in both. The traffic
+# run's fault lies in a window word that no subblock uses (row 31), so the
+# traffic stays clean and the flag must outlive the lane reset.
+BIST_SPREAD_FAULTS := 0:0:0:0:0,1:1:127:63:0,2:2:64:31:0,3:3:5:3:0,4:4:100:17:0,5:5:1:62:0,6:6:126:40:0,7:7:33:9:0,0:8:0:45:0,1:9:31:0:0,2:10:17:22:0,3:11:30:44:0
+BIST_MIRROR_FAULTS := 7:0:127:63:1,6:1:0:0:1,5:2:77:12:1,4:3:2:50:1,3:4:64:1:1,2:5:120:33:1,1:6:9:7:1,0:7:90:60:1,7:8:31:45:1,6:9:0:44:1,5:10:12:1:1,4:11:25:30:1
+BIST_TRAFFIC_FAULTS := 2:5:31:60:1
+BIST_SOURCES = $(GATE_SOURCES) -f tests/gate/fault_models.f
 CHAIN_MAP ?= $(BUILD)/dmvr_top/chains.json
+LANE_CHAIN_MAP ?= $(BUILD)/dmvr_lane/chains.json
 
 check-all: check-reset-x check-bist check-scan-shift check-vt check-ir-sum check-flat-timing check-clock-slew
 
@@ -306,19 +331,26 @@ check-reset-x: $(CELL_MODELS)
 	  tests/gate/dmvr_reset_x_tb.sv && \
 	echo "PASS check-reset-x" || { echo "FAIL check-reset-x"; exit 1; }
 
-# BIST through the TAP, clean and with one macro's planted fault
+# BIST through the TAP: clean, with planted faults, and in mid-traffic
 check-bist: $(CELL_MODELS)
+	@echo "check-bist: $(TOP_GATES) with lanes from $(LANE_SOURCES), simulator options $(SIM_NETLIST_FLAGS)"
 	$(RUN_SIM) $(CHECKS_OUT)/bist/clean.log dmvr_bist_tb $(GATE_SOURCES) -f tests/gate/macro_models.f \
 	  tests/gate/dmvr_bist_tb.sv && \
-	$(RUN_SIM) $(CHECKS_OUT)/bist/fault.log dmvr_bist_tb $(GATE_SOURCES) -f tests/gate/fault_models.f \
-	  tests/gate/dmvr_bist_tb.sv $(BIST_FAULT) && \
+	$(RUN_SIM) $(CHECKS_OUT)/bist/spread.log dmvr_bist_tb $(BIST_SOURCES) tests/gate/dmvr_bist_tb.sv \
+	  +bist_faults=$(BIST_SPREAD_FAULTS) && \
+	$(RUN_SIM) $(CHECKS_OUT)/bist/mirror.log dmvr_bist_tb $(BIST_SOURCES) tests/gate/dmvr_bist_tb.sv \
+	  +bist_faults=$(BIST_MIRROR_FAULTS) && \
+	$(RUN_SIM) $(CHECKS_OUT)/bist/traffic.log dmvr_bist_traffic_tb $(BIST_SOURCES) tests/gate/dmvr_bist_traffic_tb.sv \
+	  +bist_faults=$(BIST_TRAFFIC_FAULTS) && \
 	echo "PASS check-bist" || { echo "FAIL check-bist"; exit 1; }
 
-# Shift through every chain of the chain map
+# Shift and capture through every chain, traced in the netlists and held to the chain maps
 check-scan-shift: $(CELL_MODELS)
-	python3 scripts/checks/check_scan_shift.py --map $(CHAIN_MAP) --out $(CHECKS_OUT)/scan -- \
-	  $(RUN_SIM) $(CHECKS_OUT)/scan/shift.log dmvr_scan_shift_tb $(GATE_SOURCES) -f tests/gate/macro_models.f \
-	  tests/gate/dmvr_scan_shift_tb.sv
+	python3 scripts/checks/check_scan_shift.py --top-netlist $(TOP_GATES) --lane-netlist $(LANE_GATES) \
+	  --lef $(CELL_LEF_FILES) $(filter-out %/dmvr_lane.lef,$(MACRO_LEF_FILES)) --map $(CHAIN_MAP) --lane-map $(LANE_CHAIN_MAP) \
+	  --out $(CHECKS_OUT)/scan -- \
+	  $(RUN_SIM) $(CHECKS_OUT)/scan/shift.log dmvr_scan_shift_tb $(SIM_NETLIST_FLAGS) $(TOP_GATES) $(LANE_GATES) $(CELL_MODELS) \
+	  -f tests/gate/macro_models.f tests/gate/dmvr_scan_shift_tb.sv
 
 check-vt:
 	python3 scripts/checks/check_vt.py --limit 35 $(VT_INPUTS)
@@ -339,6 +371,16 @@ check-clock-slew:
 	  $(foreach level,dmvr_top dmvr_lane,$(foreach corner,$(CORNERS),--spef $(level):$(corner)=$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef) \
 	    $(foreach mode,$(TOP_MODES),--mode $(level):$(mode)=constraints/$(level)/$(mode).sdc)) \
 	  --corners $(CORNERS) --libs $(TIMING_LIBS) --out $(CHECKS_OUT)/clock_slew
+
+# IR report of the last whole runs and its drop maps, which name the runs.
+# Give LANE_RUN and TOP_RUN after new whole runs, and the sign-off folders'
+# layout/final.def as LANE_DEF and TOP_DEF once the flow has rebuilt a level.
+ir-report:
+	python3 scripts/ir_report.py --lane $(SIGNOFF_OUT)/dmvr_lane --top $(SIGNOFF_OUT)/dmvr_top \
+	  --lane-run $(or $(LANE_RUN),lane-6) --top-run $(or $(TOP_RUN),top-6) --lane-def $(LANE_DEF) --top-def $(TOP_DEF) \
+	  --lane-config signoff/dmvr_lane.toml --top-config signoff/dmvr_top.toml --lane-limits signoff/dmvr_lane.limits.toml \
+	  --grid dmvr_lane=flow/dmvr_lane/grid.tcl --grid dmvr_top=flow/dmvr_top/grid.tcl --record runs/signoff.csv \
+	  --bump-pitch 50 --scale 1.25 --limit 3.0 --out runs/ir_report.rst --images doc/images
 
 # --- Landing checks ----------------------------------------------------------
 # The test command of the README. Sign-off's lock, design, bench, coverage and mutant
