@@ -1,0 +1,88 @@
+Mutant survivors
+================
+
+The whole sign-off runs ``lane-6`` and ``top-6`` passed the mutant bars, but
+nine mutants survived the bench, five in the lane and four at the top. Each
+was traced through the RTL to find the test that would catch it. None can be
+caught by a run of the bench within its limits. Seven change no output of
+the top, one shows only while ``scan_en`` is 1, and one needs more results
+than the bench has time for. The bench is therefore unchanged, and the
+reasons stand in the specification (section Verification).
+
+Runs
+----
+
+Both checks were run alone on the working tree after commit 3559a76, with
+the bench of that commit::
+
+    signoff run signoff/dmvr_lane.toml --only bench,mutants --out build/h_mut/lane -j 4
+    signoff run signoff/dmvr_top.toml --only bench,mutants --out build/h_mut/top -j 4
+
+The draw is the same as in the whole runs, and so are the survivors. The
+lines of the reports:
+
+.. code-block:: text
+
+   lane  all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+   lane  control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   top   all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   top   control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+=========== ====================== ==================== =======================
+Level       Run                    All mutants          Control mutants
+=========== ====================== ==================== =======================
+lane        ``lane-6``, before     27 of 30             18 of 20
+lane        ``build/h_mut/lane``   27 of 30             18 of 20
+top         ``top-6``, before      28 of 30             18 of 20
+top         ``build/h_mut/top``    28 of 30             18 of 20
+=========== ====================== ==================== =======================
+
+The twelve runs took 8.5 s of wall time together in the lane's run and 7.8 s
+in the top's, against the limit of 40 s. With the bench's build, the bench
+check took 83 s and 101 s, and the mutant check 337 s and 1,095 s.
+
+Survivors
+---------
+
+=========== ====== ==================================================== =================================================
+Level       Number Change                                               Why no run catches it
+=========== ====== ==================================================== =================================================
+lane        9      reset of ``u_bist.original_read`` lost               no input of the top reaches it
+lane        18     ``wen_in`` of original macro 3 held at 1             seen only while ``scan_en`` is 1
+lane        28     SAD lane valid 0 held at 1                           changes no output
+lane        99     release condition of ``offset_y`` inverted           changes no output
+lane        109    y divider's step flags set, not cleared, in reset    changes no output
+top         10     bit 6 of ``SUBBLOCKS_OUT``'s low half held at 0 in   needs 65,536 results, about 160 s of simulation
+                   the carry
+top         14     bit 0 of the sum of search filter tap 8 of L1 in     changes no output
+                   lane 1
+top         101    candidate enable of lane 6 held at 1                 changes no output
+top         110    line buffer gate of lane 0 open from cycle 0         changes only power
+=========== ====== ==================================================== =================================================
+
+Mutant 14 was first taken for a rounding fault, and six directed cases were
+built from the reference model to catch it: odd samples in one row of one
+list put search samples exactly on a rounding boundary of the half-pel pass,
+with the centre SAD at 341, one above the early-termination threshold. The
+top's run with them (``build/h_mut/top``, since overwritten) still left 14
+alive, because the mutant inverts bit 0 of the whole sum, which the rounding
+and the shift never pass on. A scratch build (``build/h_mut/scratch``, with
+a copy of the RTL) in which tap 8 of L1 inverts bit 0 of its near sample in
+every lane instead, which does move the rounding, failed the ``directed``
+run already on the existing cases, at subblock 2. The six cases
+therefore added nothing and were taken out again.
+
+Mutant 10 would need a run of about 2.1 million cycles, because
+``SUBBLOCKS_OUT`` counts one info beat per subblock and subblocks come at
+most once every 32 cycles. At the measured 12 us of simulated time a second
+that is about 160 s, four times the limit for all twelve runs.
+
+Not done
+--------
+
+No proof beyond sign-off's own was run for the eight mutants that change no
+output while ``scan_en`` is 0, and sign-off's did not decide them within its
+time limit. The reasons in the specification come from reading the RTL. A
+bench assertion on the line buffer's clock gate, as an idea for mutant 110,
+cannot be written, because sign-off does not let the bench reach inside the
+design.
