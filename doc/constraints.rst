@@ -21,6 +21,16 @@ timing view for all corners, so their cell delays are derated by 10% each
 way at the lane. At the top the macros sit inside the lane's timing views and
 are not seen.
 
+Every mode of both levels limits the slew on the clock paths to 75 ps
+(``set_max_transition -clock_path``). Sign-off holds every register clock
+pin to 60 ps at the typical corner. The kit's clock buffers (``BUFx4`` to
+``BUFx12``, LVT) give 1.37 to 1.53 times their typical output slew at the
+slow corner over the loads of the trees, so a pin at 75 ps at SS is at most
+75 / 1.37 = 55 ps at TT. The limit applies to every pin of the trees, the
+buffers, clock gates and the lanes' clock pins included, and the trees are
+built to meet it at SS. ``make check-clock-slew`` reads the slew at each of
+these pins in every mode at SS and FF on the final netlists.
+
 ======== ============================ =========== ======================================
 Clock    func, capture, bist          shift       Relation
 ======== ============================ =========== ======================================
@@ -207,7 +217,9 @@ so read the SDC again once the tree is built. When you write the lane's timing v
 the top, set the Tcl variable ``views_without_drivers`` before you read the
 SDC, so that it leaves out the input drivers. The clock port's driver would
 otherwise be counted into every arc of the views. Write each corner's view in
-a session of its own.
+a session of its own, and read the extracted parasitics into that session
+before you write the view, because the extraction alone gives the timer no
+wires and every arc would come out short.
 
 The sign-off configurations expect these files from the flow.
 
@@ -246,42 +258,67 @@ Synthesis had built the reset bypass multiplexer of ``u_reset_ctrl`` as an
 OA222 with a consensus term, so ``rst_n`` still reached the root registers
 while ``test_mode`` was held at 0. Since commit 96594a5 the bypass is built
 from two kit cells in ``rtl/dmvr_reset_bypass.sv``, and the check passes at
-both levels on the routed layouts. The lane has no crossing (run ``lane-6``),
-and at the top all 13 items pass in every mode (runs ``top-5`` and
-``top-6``). Sign-off
-accepts the test-mode entry of the two resets and the entry of ``trst_n`` on
-their written reasons, without verifying them.
+both levels on the routed layouts. The lane has no crossing (runs ``lane-6``
+and ``lane-7``), and at the top all 13 items pass in every mode (runs
+``top-5`` and ``top-6``). Sign-off accepts the test-mode entry of the two
+resets and the entry of ``trst_n`` on their written reasons, without verifying
+them.
 
-The whole sign-off runs timed these constraints on the routed layouts with
-extracted parasitics, in every mode at the SS, TT and FF corners.
+The sign-off runs timed these constraints on the routed layouts with
+extracted parasitics, in every mode at the SS, TT and FF corners. The
+column of ``top-7`` comes from a run of the timing checks alone, and the
+others from whole runs.
 
-================================ ================ ================ ================
-Figure                           ``lane-6``       ``top-5``        ``top-6``
-================================ ================ ================ ================
-worst setup slack                +35.2 ps (SS)    0 ps (SS, TT)    0 ps (SS, TT)
-worst hold slack                 +8.1 ps (FF)     +9.0 ps (FF)     +7.5 ps (FF)
-setup slack in ``shift``         +885.6 ps (SS)   +736.7 ps (SS)   +743.5 ps (SS)
-port skew of ``clk``             8.5 ps           33.8 ps          33.7 ps
-clock slew at the registers      38.5 ps          44.4 ps          44.9 ps
-================================ ================ ================ ================
+================================ ============== ============== ============== ============== ==============
+Figure                           ``lane-6``     ``lane-7``     ``top-5``      ``top-6``      ``top-7``
+================================ ============== ============== ============== ============== ==============
+worst setup slack                +35.2 ps (SS)  +42.1 ps (SS)  0 ps (SS, TT)  0 ps (SS, TT)  0 ps (SS)
+worst hold slack                 +8.1 ps (FF)   +7.7 ps (FF)   +9.0 ps (FF)   +7.5 ps (FF)   +7.9 ps (FF)
+setup slack in ``shift``         +885.6 ps (SS) +883.1 ps (SS) +736.7 ps (SS) +743.5 ps (SS) +739.6 ps (SS)
+port skew of ``clk``             8.5 ps         12.0 ps        33.8 ps        33.7 ps        41.3 ps
+clock slew at the registers (TT) 38.5 ps        39.4 ps        44.4 ps        44.9 ps        46.1 ps
+================================ ============== ============== ============== ============== ==============
 
 The top's worst setup path ends at a lockup latch that borrows time. Hold
 slack is counted after the 8 ps of hold uncertainty. Sdc, constrained,
-exceptions, clocks, parasitics and electrical passed in all three runs, and
-slack passed in every mode and corner. No mode sets a slew limit on
-the clock paths (``set_max_transition -clock_path``), so only sign-off's own
-bound of 60 ps on the clock slew at the registers applies.
+exceptions, clocks, parasitics and electrical passed in every run, and slack
+passed in every mode and corner. ``lane-6``, ``top-5`` and ``top-6`` were
+timed before the clock-path limit was set, and ``lane-7`` and ``top-7``
+with it.
+
+``make check-clock-slew`` reads the slew on the clock trees of the final
+netlists in every mode at SS and FF. On ``lane-7`` and ``top-7`` it reads
+13,621 pins in the lane and 114,512 in the flat top, and passes. The worst
+pin at SS is at 62.8 ps at the top, in ``u_input_port``, and at 55.3 ps in
+the lane, against 75 ps. The check fails when a level's constraints set no
+clock-path limit, as it did on a copy of the lane's constraints without it.
 
 At the top, sign-off times each lane from its timing views, not flat. The
 project's own flat timing check (``make check-flat-timing``) times the top
 with its lanes flattened and their parasitics. On the final netlists of
-``lane-5`` and ``top-5`` it passed in all four modes at SS and FF, with a
-worst setup slack of 0.0 ps at a lockup latch that borrows time and a worst
-hold slack of +5.5 ps at FF. On the final netlists of ``lane-6`` and
-``top-6`` it misses at two places on the lane boundary. Setup misses by
-30.7 ps at SS in ``func``, ``capture`` and ``bist``, from
-``u_lane_6/u_bist.bist_fail[0]`` into ``u_bist_ctrl.pair_fail[3][0]``. Hold
-misses by 10.7 ps at FF in all four modes, from the input spine into the
-input registers of ``u_lane_5``. Sign-off passes both paths
-from the lanes' timing views, and why the views and the flat netlist differ
-has not been traced. The miss stands in ``signoff/pending``.
+``lane-6`` and ``top-6`` it missed setup by 30.7 ps at SS, from
+``u_lane_6/u_bist.bist_fail[0]`` into ``u_bist_ctrl.pair_fail[3][0]``, and
+hold by 10.7 ps at FF, from the input spine into the input registers of
+``u_lane_5``, where sign-off passed both paths from the views. The lane's
+views had been written without the extracted wires, so every arc came out
+short. The flow now reads the parasitics back before it writes a view, and
+on ``lane-7`` and ``top-7`` the views and the flat netlists agree within
+2 ps on both paths (``runs/flat_timing.rst``).
+
+On the final netlists of ``lane-7`` and ``top-7`` the flat check passes in
+all four modes at SS and FF, with the same uncertainty and derates as
+sign-off.
+
+=========== ========================= ========================= =============
+Mode        Setup at SS               Setup past latches at SS  Hold at FF
+=========== ========================= ========================= =============
+``func``    0.0 ps (lockup latch)     +42.2 ps                  +7.7 ps
+``shift``   +739.6 ps                 +739.6 ps                 +7.7 ps
+``capture`` 0.0 ps (lockup latch)     +42.2 ps                  +7.7 ps
+``bist``    0.0 ps (lockup latch)     +42.2 ps                  +7.7 ps
+=========== ========================= ========================= =============
+
+The BIST fail flags reach ``u_bist_ctrl`` with +134.6 ps of setup, so they
+need neither a register stage nor a multicycle path. Past the latches the
+worst setup ends inside the final filter of ``u_lane_0``. At the lanes' edges
+the worst slack is +74.3 ps of setup and +45.6 ps of hold.

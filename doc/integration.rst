@@ -8,6 +8,11 @@ test access port, and feed it one subblock every 32 cycles. The interface
 chapter (``doc/interface.rst``) is the contract for every port and register,
 and the specification (``doc/plan.rst``) describes the structure behind it.
 
+The lane's whole sign-off run on ``lane-7`` gives SIGNOFF PASS, and the top's
+whole run on ``top-7`` gives SIGNOFF PASS with 29 checks passed. The project's own flat timing across
+the lane boundary passes on these layouts (section Timing views and flat
+timing).
+
 Instantiating the top
 ---------------------
 
@@ -19,9 +24,7 @@ does, and the layout then no longer matches.
 
 Connect the ports as the interface chapter lists them (section Top ports). In
 mission mode tie ``scan_en`` and ``test_mode`` low and leave ``scan_in`` at
-any value. Every ``scan_out`` is then held at 0. The streaming inputs enter on the west edge and the results leave
-on the east edge, both centred on the horizontal spine, and the APB, TAP,
-reset and scan pins are on the south edge.
+any value. Every ``scan_out`` is then held at 0.
 
 =============================== ===========================================================
 Connection                      What the block expects
@@ -45,92 +48,257 @@ has no back-pressure in either direction.
 Clocks
 ------
 
-``clk`` runs at 1.06 GHz (0.943 ns) and clocks the lanes and nearly all of the
-top. ``pclk`` runs at 100 MHz for the register file and ``tck`` at up to
-50 MHz for the TAP. Both are asynchronous to ``clk`` and to each other, and
-every crossing inside the block is synchronized, so you need no phase relation
-between them. In scan shift the tester must pulse ``clk`` and ``pclk`` in
-phase at 10 ns, because chains may pass between their flip-flops.
+The chip supplies all three clocks. Each is created on the port of its name,
+and the block generates and divides none.
 
-The clock enters on the west edge and its root is placed at the centre of the
-block. The block's timing views are to include the insertion delay of ``clk``
-to its port registers, so the chip's clock tree only has to meet the block's
-``clk`` pin.
+========= ============= ========== ==================================================
+Clock     Pin           Period     Use and relation
+========= ============= ========== ==================================================
+``clk``   west, M4      0.943 ns   the lanes and nearly all of the top
+``pclk``  south, M5     10 ns      the register file, asynchronous to ``clk``
+``tck``   south, M5     20 ns      the TAP, asynchronous to ``clk`` and ``pclk``
+========= ============= ========== ==================================================
+
+Every crossing between the three is synchronized inside the block, so you
+need no phase relation between them in mission mode. In scan shift the
+tester must pulse ``clk`` and ``pclk`` in phase at 10 ns, because chains pass
+between their flip-flops.
+
+``clk`` enters on the west edge among the input pins, between ``win_valid``
+and ``org_valid``, and the block's own tree serves the top's registers and
+the eight lanes' clock pins. Sign-off measured these insertion delays from
+the block's pins, as the mean arrival at the registers, on ``top-7`` in a run
+of its timing checks and on ``lane-7`` in its whole run.
+
+========= ============= ============= ============= ====================================
+Clock     SS            TT            FF            Run
+========= ============= ============= ============= ====================================
+``clk``   603 ps        449 ps        361 ps        ``top-7``, top's registers
+``pclk``  120 ps        86 ps         68 ps         ``top-7``
+``tck``   112 ps        81 ps         64 ps         ``top-7``
+``clk``   241 ps        174 ps        137 ps        ``lane-7``, from the lane's clock pin
+========= ============= ============= ============= ====================================
+
+The skew between the top's port registers of ``clk`` is 41.3 ps and the
+slew at its registers 46.1 ps at most at TT (``top-7``). Every mode limits
+the slew on the clock paths to 75 ps, and on ``top-7`` the worst clock pin,
+lanes included, is at 62.8 ps at SS. The block's timing views
+hold the insertion delay inside every arc, so the chip's clock tree only has
+to meet the block's ``clk`` pin.
+
+The lane's timing views are written from the routed lane with its extracted
+wires, one corner per session, and without a driving cell on the inputs. The
+lane's insertion delay is therefore inside every arc, and the views assume
+the clock at the lane's ``clk`` pin with no latency of its own. Their arcs
+are tables over the slew at that pin, so the view takes the slew that the
+top's tree delivers. The top's own views are written the same way by
+``make handoff``.
 
 Resets
 ------
 
 ``rst_n``, ``presetn`` and ``trst_n`` reset the core, the APB side and the TAP
-alone, each at any time. The interface chapter (section Resets) gives what each
-one clears, its minimum length and the first transfer that the block accepts
-after it. Note that ``rst_n`` and ``presetn`` are synchronized on assertion as
-well as on release, so ``clk`` and ``pclk`` must run while they are low. In
-``test_mode`` both synchronizers are bypassed and the tester drives the resets
-directly. With ``test_mode`` low the raw resets reach no flip-flop but the
-first stage of their own synchronizer.
+alone, each at any time. Hold each low for at least its minimum length.
+
+============= ======== ============ ====================================================
+Reset         Clock    Minimum low  First transfer after the release
+============= ======== ============ ====================================================
+``rst_n``     ``clk``  16 cycles    beat sampled by rising edge 6 (4 in test mode)
+``presetn``   ``pclk`` 8 cycles     setup phase sampled by rising edge 3 (1 in test
+                                    mode)
+``trst_n``    ``tck``  1 cycle      TMS sampled by rising edge 1
+============= ======== ============ ====================================================
+
+The interface chapter (section Resets) gives what each reset clears and how
+the edges are counted. Note that ``rst_n`` and ``presetn`` are synchronized
+on assertion as well as on release, so ``clk`` and ``pclk`` must run while
+they are low. In ``test_mode`` both synchronizers are bypassed and the tester
+drives the resets directly. With ``test_mode`` low the raw resets reach no
+flip-flop but the first stage of their own synchronizer. ``trst_n`` acts on
+the TAP directly and needs no clock.
+
+Pins
+----
+
+The top is 423.360 x 652.320 um. Signal pins stand on one edge each, placed
+in the order below on every third (west), fourth (east) or eighth (south)
+track of their layer and centred on the horizontal spine or on the south
+edge. The figures come from the layouts of ``lane-7`` and ``top-7``.
+
+======== ====== ====== ===== ================== ==================================================
+Level    Edge   Layer  Pins  Span (um)          Order
+======== ====== ====== ===== ================== ==================================================
+top      west   M4     675   y 289.0 to 386.0   north to south: ``win_data[511:256]``,
+                                                ``win_valid``, ``clk``, ``org_valid``,
+                                                ``win_data[255:0]``, ``org_data[159:0]``
+top      east   M4     210   y 317.4 to 357.6   north to south: ``res_valid``, ``res_last``,
+                                                ``res_data[159:0]``, ``res_info[47:0]``
+top      south  M5     123   x 188.3 to 235.1   west to east: ``rst_n``, ``pclk``, ``presetn``,
+                                                APB, ``tck``, ``trst_n``, ``tms``, ``tdi``,
+                                                ``tdo``, ``scan_en``, ``test_mode``,
+                                                ``scan_in[15:0]``, ``scan_out[15:0]``
+lane     west   M4     705   y 18.4 to 119.8    L0 rows beside the north macros, control,
+                                                ``clk`` and scan in the middle, original and
+                                                L1 rows beside the south macros
+lane     east   M4     238   y 6.5 to 131.7     results, ``bist_fail``, ``scan_out``, in bus
+                                                order
+======== ====== ====== ===== ================== ==================================================
+
+The top routes its signals up to M7 and the lane up to M6. M8 and M9 carry
+only the top's power mesh. The pin scripts are ``flow/dmvr_top/pins.tcl``
+and ``flow/dmvr_lane/pins.tcl``.
+
+Power
+-----
+
+The block has one supply, VDD, with VSS. Its supply pins are the M9 straps
+of its mesh, 2 um wide, 53 of each rail, one of each rail every 8 um. The
+bumps are on a 50 um pitch for each rail, VDD at (25 + 50 i, 25 + 50 j) um and
+VSS offset by half a pitch to (50 + 50 i, 50 + 50 j) um in the block's
+coordinates, 8 columns by 13 rows of each. The grid step writes the points at
+which each bump's 16 um pad meets the M9 straps of its rail
+(``flow/dmvr_top/power_sources.toml``), and sign-off feeds the grid there.
+Your bump map must place the bumps on these sites, or the IR figures below no
+longer hold.
+
+IR drop
+-------
+
+The specification's limit of 3% static drop per rail, at 1.25 times the
+power of all lanes at full rate, is shared between the levels because their
+drops add. Sign-off holds the lane to 0.4% and the top to 2.0% at the
+workload's power, and ``make check-ir-sum`` holds their sum at 1.25 times
+the power to 3%. The IR report (``runs/ir_report.rst``, written by ``make
+ir-report``) gives the figures of each level and rail, the bumps, the grid on
+each layer, the worst instances and a drop map of each level and rail.
+
+====== ======================= =================== =================== ======================
+Rail   Runs                    Lane                Top                 Sum at 1.25 times
+====== ======================= =================== =================== ======================
+VDD    ``lane-7``, ``top-7``   0.22% (1.53 mV)     1.30%     1.90%
+VSS    ``lane-7``, ``top-7``   0.19% (1.34 mV)     1.41%     2.00%
+VDD    ``lane-6``, ``top-6``   0.18% (1.23 mV)     1.31% (9.15 mV)     1.85%
+VSS    ``lane-6``, ``top-6``   0.18% (1.26 mV)     1.42% (9.93 mV)     2.00%
+====== ======================= =================== =================== ======================
+
+On ``lane-6`` and ``top-6``, with the register files at their stated power
+alone (2.5 mW per active 128x64 and 1.0 mW per active 32x46 macro), the sums
+are 1.451% and 1.565%. The worst points of the top are the lanes' own supply
+points, because the top solves each lane as one instance that draws the power
+of its own run. On VSS the east column of lanes dropped 9.8 to 9.9 mV against
+5.2 to 5.3 mV in the west column on ``top-6``. Every power and IR figure is an
+estimate (section What is estimated, waived or open).
 
 Test
 ----
-
-The memory BIST is started and read through the TAP. Load BIST_START and
-update a 1, then poll BIST_RESULT until its done bit is set. A run closes the
-input port while it lasts, so beats sent meanwhile are refused and counted in
-``REFUSED``. The specification gives the length of a run (section Register
-file, TAP and BIST controller). The 96 fail flags give the failing macro by
-number (interface chapter, sections TAP and BIST).
 
 Scan uses 16 top-level chains of 7,077 or 7,078 flip-flops, each from
 ``scan_in[n]`` to ``scan_out[n]`` on the south edge. To shift, set
 ``test_mode`` and ``scan_en`` high and pulse ``clk`` and ``pclk`` in phase at
 10 ns. A chain passes a share of the top's flip-flops and then one segment of
-every lane, with a lockup latch at every partition crossing and wherever it
-passes from ``pclk`` to ``clk``. The TAP and the first stage of every
-synchronizer are not on the chains. The chain maps (``doc/chains/dmvr_top.txt``
-of run ``top-6`` and ``doc/chains/dmvr_lane.txt`` of run ``lane-6``) give the
-cells of each chain in shift order, and the specification (section Scan)
-describes how they are built.
+every lane, in the order 4, 5, 6, 7, 3, 2, 1, 0, with a low-phase lockup
+latch at every partition crossing and wherever it passes from ``pclk`` to
+``clk`` (147 latches, 9 or 10 on each chain). Chains 0 to 9 hold 7,078
+flip-flops and chains 10 to 15 hold 7,077. Every flip-flop passes scan data
+on inverted, so chains 10 to 15 return their data inverted and chains 0 to 9
+return it as shifted in. The TAP and the first stage of every synchronizer
+are not on the chains. The chain maps (``doc/chains/dmvr_top.txt`` and
+``doc/chains/dmvr_lane.txt``) are generated by ``make chain-map`` from the
+final netlists and placements of runs ``top-7`` and ``lane-7``. They give
+each chain's runs of flip-flops with their clocks, its lane segments, its
+lockup latches and crossings, and its length and scan wire. The
+specification (section Scan) describes how the chains are built.
 
-Both procedures pass in simulation on the final netlists of ``lane-6`` and
-``top-6``. A shift through all 16 chains returns each of its 64 test bits
-unchanged on every chain. A BIST run through the TAP sets no fail flag on the
-clean netlist, and sets flag 75 alone when a stuck bit is planted in macro 3
-of lane 6.
+The memory BIST is started and read through the TAP, whose instruction
+register is 4 bits long.
 
-Views delivered
----------------
+=============== ====== ========= ==============================================================
+Instruction     Code   DR bits   Use
+=============== ====== ========= ==============================================================
+IDCODE          0001   32        0x1D3A0001, loaded by ``trst_n``
+BIST_START      0010   1         update a 1 to request a run
+BIST_RESULT     0011   98        bit 0 done, bit 1 busy, bits 97:2 the 96 fail flags
+BYPASS          1111   1         every other code selects it too
+=============== ====== ========= ==============================================================
 
-The build (``make``) is to write these hand-off views of both levels from the
-routed layout.
+Load BIST_START and update a 1, then poll BIST_RESULT until its done bit is
+set. A run takes about 1,860 ``clk`` cycles and closes the input port while it
+lasts, so beats sent meanwhile are refused and counted in ``REFUSED``. Fail
+flag 12 l + m (bit 12 l + m + 2 of BIST_RESULT) is macro m of lane l, where
+macros 0 to 7 are the 128x64 window macros and 8 to 11 the 32x46 original
+macros. The same flags can be read from ``BIST_FAIL0`` to ``BIST_FAIL2`` over
+APB, and ``STATUS`` shows busy, done and pass.
 
-=================== ======================================================================
-View                Content
-=================== ======================================================================
-GDS                 merged layout of the top, lanes included
-LEF                 abstract of the top, with its signal pins and its supply pins on M9
-Liberty             timing views at the slow, typical and fast corners
-netlist             final Verilog netlists of the top and the lane
-SPEF                extracted parasitics of both levels
-SDC                 the constraints of the four modes (``constraints/``)
-chain map           the cells of each scan chain in shift order
-=================== ======================================================================
+Both procedures pass in simulation, without timing, on the final netlists of
+``lane-7`` and ``top-7``. Every chain shifts a flush and a walking one with
+no wrong bit at ``scan_out`` or at any lockup latch, and one capture edge
+gives the predicted value at 12,498 flip-flops. A BIST run through the TAP
+sets no fail flag on the clean netlist. With 12 stuck bits planted at 0 and
+12 at 1, which cover every lane and all 12 macro positions, it sets exactly
+their flags, and a run started in mid-traffic refuses and counts every burst
+sent while it lasts.
 
-The flow writes these views from the routed layouts of runs ``lane-6`` and
-``top-6`` (``runs/``). The whole sign-off runs on ``lane-6`` and ``top-6``
-both give SIGNOFF PASS, with slack in every mode and corner, crossings, IR
-drop, DRC and LVS among their checks. The project's own checks pass on these
-layouts too, except flat timing across the lane boundary, which misses setup
-by 30.7 ps and hold by 10.7 ps (constraints chapter, section What was run).
-The block is therefore not yet signed off, and that miss is listed in
-``signoff/pending``. The top's timing views have not been written.
+Timing views and flat timing
+----------------------------
 
-Sign-off's DRC deck runs on a sample of windows, 45 of the lane's 224 and 568
-of the top's 2,838, so the rest of the layout has not been checked for DRC.
-At the top, sign-off times each lane from its timing views. Paths across the
-lane boundary are timed flat only by the project's own check (constraints
-chapter, section What was run).
+Sign-off times the top with each lane from the lane's timing views, in every
+mode at SS, TT and FF, with extracted parasitics, the setup uncertainty of
+28 ps and hold uncertainty of 8 ps and a 5% derate each way. The project's
+own flat timing check (``make check-flat-timing``) times the top with its
+lanes flattened, from the final netlists of both levels with their
+parasitics, in every mode at SS and FF, with the same uncertainty and 5% OCV
+as sign-off and the register files derated by 10% each way.
 
-What is estimated
------------------
+The flat check missed on ``lane-6`` and ``top-6`` at the lane boundary,
+because the lane's views had been written before the timer was given the
+extracted wires, and their arcs left out the wires of the lane's clock tree
+and paths. The flow now reads the parasitics back before it writes a view
+(``flow/views.tcl``), and the top was routed again on such views as
+``top-7``. On ``lane-7`` and ``top-7`` the views and the flat netlists agree
+within 2 ps at the lane boundary, and the flat check passes in all four
+modes, with 0 ps of setup at SS at a lockup latch that borrows time, +42.2 ps
+past the latches, and +7.7 ps of hold at FF. At every lane's edge the setup
+slack is at least +74.3 ps and the hold slack at least +45.6 ps.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the views of each level from its routed layout into
+``build/handoff/LEVEL/``, where LEVEL is ``dmvr_top`` or ``dmvr_lane``. It
+ran on the routed layouts of ``top-7`` and ``lane-7`` in 85 s. You need the
+top's files, and the lane's only to time or check a lane by itself.
+
+======================================= ===============================================================
+File                                    Use
+======================================= ===============================================================
+``gds/LEVEL.gds``                       layout, merged with the cells' layouts (the top's holds the
+                                        lanes)
+``lef/LEVEL.lef``                       abstract for placement and routing, with the signal pins and
+                                        the supply pins, which hold the M9 straps at the top (the M6
+                                        straps in the lane) and the grid below them
+``lib/LEVEL_SS.lib``                    timing view at the slow corner, for setup
+``lib/LEVEL_TT.lib``                    timing view at the typical corner, for power
+``lib/LEVEL_FF.lib``                    timing view at the fast corner, for hold
+``netlist/LEVEL.v``                     final netlist without fill, tap and decap cells, for
+                                        simulation and timing
+``netlist/LEVEL_physical.v``            final netlist with every cell and the supplies, for layout
+                                        comparison
+``spef/LEVEL_CORNER.spef``              extracted parasitics of SS, TT and FF, for flat timing
+``sdc/LEVEL_MODE.sdc``                  constraints of each mode (``func``, ``shift``, ``capture``,
+                                        ``bist``), resolved on the routed wires and timed again from
+                                        the written file, which must give the same slack
+``sdc/source/``                         every SDC file of the level as it stands in ``constraints/``,
+                                        the clock, port and crossing files included
+``manifest.json``                       every file with its stage, commit and digest
+======================================= ===============================================================
+
+The chain maps are not written there, and stand in ``doc/chains/``. The
+Liberty views and every power figure rest on the register files'
+typical-only models, so they are estimates. The kit has one set of
+extraction rules, so the three SPEF files hold the same parasitics.
+
+What is estimated, waived or open
+---------------------------------
 
 Some figures rest on models that are not exact, and you should treat them as
 estimates.
@@ -139,18 +307,53 @@ estimates.
   their cell delays by 10% at every corner, so their paths are estimates.
 * The power of the macros is taken as the specification's stated figure for
   each active macro, added to what their typical-only Liberty gives, so every
-  power and IR figure is an estimate and errs high.
-* Sign-off measures power on the workload at TT. The lane takes 56.4 mW
-  (run ``lane-6``), and the top 480.4 mW with its eight lanes (run ``top-6``),
-  of which 451.4 mW are the lanes'.
-* The lane's outline (158.382 x 138.240 um) is derived from its synthesis and
-  placement, and the top's (423.360 x 652.320 um) from the lane's
-  (specification, section Floorplan). The routed lane of run ``lane-6``
-  stands at 58.2% utilization against 54% (55.1% after detailed placement).
-  That stays open, so both outlines may still move.
+  power, current and IR figure is an estimate and errs high. Sign-off
+  measures power on the workload at TT. The lane takes 56.2 mW (run
+  ``lane-7``), and the top 478.4 with its eight lanes (run
+  ``top-7``).
+* The drops are static. Dynamic drop and the package are not analysed.
 * The latency and throughput figures come from RTL simulation. Gate-level
-  simulation of the twelve bench runs passes on the lane's final netlist in
-  run ``lane-6`` and on the top's in run ``top-6``.
+  simulation of the twelve bench runs passes on the final netlists of
+  ``lane-7`` and ``top-6``, and on ``top-7`` it is one of the checks of the
+  whole run.
+
+Sign-off accepts these items on their written reasons, in
+``signoff/dmvr_lane.toml`` and ``signoff/dmvr_top.toml``.
+
+========================================= ============================================================
+Item                                      Reason
+========================================= ============================================================
+scan lockup latches (both levels)         the stitching adds low-phase latches at every segment end
+                                          and at every partition and clock-domain crossing
+scan ports and flip-flops added after     scan flip-flops replace plain ones after the floorplan and
+the RTL, held with ``scan_en`` at 0       the chains are stitched after global placement, so the
+                                          netlist is compared with the RTL in mission mode
+the lanes' ``scan_in`` held at 0 at the   the lane reads them only while ``scan_en`` is 1, as its own
+top                                       proof shows with those inputs free
+``win_data[510:485]`` unread in the lane  reserved bits of the first window beat, ignored by the
+                                          interface
+``pwdata[31:1]`` unread at the top        ``CONTROL`` holds bit 0 alone and every other bit of a write
+                                          is ignored
+retimed registers of ``u_final`` and      synthesis shares and re-encodes them, so 2,643 of the lane's
+``u_search``                              43,170 compare points rest on 20,000 random cycles rather
+                                          than a proof
+``rst_n``, ``presetn`` in ``shift`` and   ``test_mode`` bypasses both synchronizers, and the tester
+``capture``                               changes them only while the clocks are stopped
+``trst_n``                                resets the TAP directly, released on a falling ``tck`` edge
+========================================= ============================================================
+
+These points are open.
+
+* Sign-off's DRC deck runs on a sample of windows, 45 of the lane's 224 and
+  568 of the top's 2,838 of the top's, so the rest of the layout has not been
+  checked for DRC.
+* The routed lane stands at 57.8% utilization, within the floorplan check's
+  band of 4 points but above the 54% from which the outline was set. About
+  5,000 of its cells are hold buffers for shift, which stitching each band
+  gate by gate would mostly remove. That change is proposed, not applied,
+  and the outlines meet their locked goals as they are.
+* Nine mutants survive the bench, five in the lane and four at the top. The
+  specification (section Verification) lists them.
 
 Limits
 ------
