@@ -71,3 +71,37 @@ power on the workload (TT)     56.4 mW                    56.4 mW
 DRC                            0 judged markers           0 judged markers, 45 of 224 windows
 verdict                        FAIL (ir, rtl, structure)  PASS
 ============================== ========================== ==========================
+
+Whole run on ``lane-7``
+-----------------------
+
+Run ``lane-7`` adds the 75 ps clock-path slew limit to every mode's
+constraints and writes the timing views with the extracted wires (scripts of
+a9b9dee). The limit changed the flow's repair a little, and the lane came
+out with 1,069 fewer cells. ``signoff run signoff/dmvr_lane.toml -j 6``,
+started from a checkout at commit 0642d2a, took 33 minutes and gave SIGNOFF
+PASS with 29 checks passed, the locked die area goal included. The run was
+made without ``--record``, so ``runs/signoff.csv`` still holds the lane's
+figures of ``lane-6``, and the record check found the new figures within its
+tolerance of them.
+
+::
+
+    PASS  ir           2 of 2 items passed, 1692 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dmvr_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+============================== ========================== ==========================
+Figure                         ``lane-6``                 ``lane-7``
+============================== ========================== ==========================
+static IR drop                 0.18% VDD, 0.18% VSS       0.22% VDD, 0.19% VSS
+worst setup slack (SS)         +35.2 ps                   +42.1 ps
+worst hold slack (FF)          +8.1 ps                    +7.7 ps
+shift setup slack (SS)         +885.6 ps                  +883.1 ps
+clock slew at the registers    38.5 ps (at most 60)       39.4 ps (at most 60)
+port skew                      8.5 ps                     12.0 ps
+power on the workload (TT)     56.4 mW                    56.2 mW
+routed cells                   60,082                     59,013
+verdict                        PASS                       PASS
+============================== ========================== ==========================

@@ -17,16 +17,16 @@ dmvr_lane,wire_length_um,359116
 dmvr_top,bench_interval_cycles,32
 dmvr_top,bench_latency_cycles,282
 dmvr_top,bench_latency_spread_cycles,0
-dmvr_top,cell_area_um2,5333.57
+dmvr_top,cell_area_um2,5431.25
 dmvr_top,core_area_um2,276166
 dmvr_top,die_area_um2,276166
 dmvr_top,excepted_endpoints,3110
 dmvr_top,exceptions,24
-dmvr_top,hold_slack_ns,0.007545
+dmvr_top,hold_slack_ns,0.007882
 dmvr_top,max_delays_ns,10.943
 dmvr_top,period_ns,0.943
-dmvr_top,power_mw,480.391
+dmvr_top,power_mw,478.448
 dmvr_top,setup_slack_ns,0
-dmvr_top,synth_cells,13465
+dmvr_top,synth_cells,13471
 dmvr_top,timed_endpoints,71350
-dmvr_top,wire_length_um,1.48966e+06
+dmvr_top,wire_length_um,1.48412e+06

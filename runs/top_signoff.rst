@@ -114,3 +114,40 @@ than the flat netlist does. The cause has not been traced. It may be the
 clock pin's slew, which the views, written without a driving cell, take as
 ideal. The next run must find it, and then either write the views to match
 the flat netlist or give the top's repair a boundary margin of that size.
+
+Whole run on ``top-7``
+----------------------
+
+Run ``top-7`` was routed on the views of ``lane-7``, which now carry the
+lane's extracted wires, with the 75 ps clock-path slew limit in every mode
+(scripts of a9b9dee). ``signoff run signoff/dmvr_top.toml -j 12 --record``,
+started from a checkout at commit b27fd4c, took 1 hour 56 minutes and gave
+SIGNOFF PASS with 29 checks passed, the locked die area goal included. Its
+figures are recorded in ``runs/signoff.csv``.
+
+::
+
+    PASS  slack        84 of 84 items passed, 4446 s
+    PASS  ir           2 of 2 items passed, 5478 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS dmvr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================== ========================== ==========================
+Figure                         ``top-6``                  ``top-7``
+============================== ========================== ==========================
+worst setup slack (SS)         0 ps at a lockup latch     0 ps at a lockup latch
+worst hold slack (FF)          +7.5 ps                    +7.9 ps
+static IR drop                 1.31% VDD, 1.42% VSS       1.30% VDD, 1.41% VSS
+summed IR drop at 1.25 times   1.85% VDD, 2.00% VSS       1.90% VDD, 2.00% VSS
+power on the workload (TT)     480.4 mW                   478.4 mW
+clock slew at the registers    44.9 ps (TT)               46.1 ps (TT)
+routed cells                   48,487                     50,200
+DRC windows judged             568 of 2,838               568 of 2,838
+flat timing                    misses (-30.7, -10.7 ps)   passes
+============================== ========================== ==========================
+
+The summed figure comes from ``make check-ir-sum`` on the reports of
+``lane-7`` and ``top-7``. ``runs/ir_report.rst`` is still the report of
+``lane-6`` and ``top-6``, because its generator holds each level's figures
+to ``runs/signoff.csv``, and the lane's whole run on ``lane-7`` was not
+recorded there.
