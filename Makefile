@@ -236,22 +236,35 @@ clean-level:
 
 # --- Sign-off ----------------------------------------------------------------
 # Both levels from their sources to GDS, the sign-off command on each and the
-# own checks on the final netlists, outside CI. A failed check stops nothing,
-# so that every report is written; the last step fails unless both levels
-# give SIGNOFF PASS, every own check passes and the committed bump feed
-# points equal the ones that the top's grid step wrote.
+# own checks on the final netlists, outside CI. The lane's sign-off runs while
+# the top is laid out on the lane's views; the top's sign-off starts only
+# when the lane's has ended, so that one whole sign-off runs at a time. Each
+# run writes its figures to runs/signoff.csv; RELEASE=1 applies the release
+# bars as well. A failed check stops nothing, so that every report is
+# written; the last step fails unless both levels give SIGNOFF PASS, every
+# own check passes and the committed bump feed points equal the ones that the
+# top's grid step wrote.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_RUN_JOBS ?= 4
+SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
 
 .PHONY: signoff
 signoff:
-	mkdir -p $(SIGNOFF_LOGS)
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	date -u +'start %FT%TZ' | tee $(SIGNOFF_LOGS)/times.txt
 	$(MAKE) LEVEL=dmvr_lane final gds views
-	signoff run signoff/dmvr_lane.toml -j $(SIGNOFF_RUN_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/dmvr_lane.log || true
-	$(MAKE) LEVEL=dmvr_top final gds
-	signoff run signoff/dmvr_top.toml -j $(SIGNOFF_RUN_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/dmvr_top.log || true
+	date -u +'lane built %FT%TZ' | tee -a $(SIGNOFF_LOGS)/times.txt
+	( signoff run signoff/dmvr_lane.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/dmvr_lane.log 2>&1; \
+	  date -u +'lane signed off %FT%TZ' >> $(SIGNOFF_LOGS)/times.txt ) & \
+	lane_run=$$!; \
+	$(MAKE) LEVEL=dmvr_top final gds > $(SIGNOFF_LOGS)/dmvr_top_build.log 2>&1; built=$$?; \
+	date -u +'top built %FT%TZ' >> $(SIGNOFF_LOGS)/times.txt; \
+	wait $$lane_run; tail -n 3 $(SIGNOFF_LOGS)/dmvr_lane.log; exit $$built
+	signoff run signoff/dmvr_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/dmvr_top.log || true
+	date -u +'top signed off %FT%TZ' | tee -a $(SIGNOFF_LOGS)/times.txt
 	$(MAKE) -k check-all 2>&1 | tee $(SIGNOFF_LOGS)/checks.log || true
 	$(MAKE) handoff
+	date -u +'end %FT%TZ' | tee -a $(SIGNOFF_LOGS)/times.txt
 	cmp $(BUILD)/dmvr_top/power_sources.toml flow/dmvr_top/power_sources.toml
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/dmvr_lane.log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/dmvr_top.log
