@@ -239,14 +239,15 @@ clean-level:
 # own checks on the final netlists, outside CI. The lane's sign-off runs while
 # the top is laid out on the lane's views; the top's sign-off starts only
 # when the lane's has ended, so that one whole sign-off runs at a time. Each
-# run writes its figures to runs/signoff.csv; RELEASE=1 applies the release
-# bars as well. A failed check stops nothing, so that every report is
-# written; the last step fails unless both levels give SIGNOFF PASS, every
-# own check passes and the committed bump feed points equal the ones that the
-# top's grid step wrote.
+# run writes its figures to runs/signoff.csv. RELEASE=1 applies the release
+# bars instead, which compare the figures with runs/signoff.csv and so write
+# nothing there: record both levels first. A failed check stops nothing, so
+# that every report is written; the last step fails unless both levels give
+# SIGNOFF PASS, every own check passes and the committed bump feed points
+# equal the ones that the top's grid step wrote.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_RUN_JOBS ?= 4
-SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 
 .PHONY: signoff
 signoff:
@@ -254,10 +255,10 @@ signoff:
 	date -u +'start %FT%TZ' | tee $(SIGNOFF_LOGS)/times.txt
 	$(MAKE) LEVEL=dmvr_lane final gds views
 	date -u +'lane built %FT%TZ' | tee -a $(SIGNOFF_LOGS)/times.txt
-	( signoff run signoff/dmvr_lane.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/dmvr_lane.log 2>&1; \
+	( signoff run signoff/dmvr_lane.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/dmvr_lane.log 2>&1 || true; \
 	  date -u +'lane signed off %FT%TZ' >> $(SIGNOFF_LOGS)/times.txt ) & \
 	lane_run=$$!; \
-	$(MAKE) LEVEL=dmvr_top final gds > $(SIGNOFF_LOGS)/dmvr_top_build.log 2>&1; built=$$?; \
+	$(MAKE) LEVEL=dmvr_top final gds > $(SIGNOFF_LOGS)/dmvr_top_build.log 2>&1 && built=0 || built=$$?; \
 	date -u +'top built %FT%TZ' >> $(SIGNOFF_LOGS)/times.txt; \
 	wait $$lane_run; tail -n 3 $(SIGNOFF_LOGS)/dmvr_lane.log; exit $$built
 	signoff run signoff/dmvr_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/dmvr_top.log || true
