@@ -172,22 +172,21 @@ the power to 3%. The IR report (``runs/ir_report.rst``, written by ``make
 ir-report``) gives the figures of each level and rail, the bumps, the grid on
 each layer, the worst instances and a drop map of each level and rail.
 
-====== ======================= =================== =================== ======================
-Rail   Runs                    Lane                Top                 Sum at 1.25 times
-====== ======================= =================== =================== ======================
-VDD    ``lane-7``, ``top-7``   0.22% (1.53 mV)     1.30%     1.90%
-VSS    ``lane-7``, ``top-7``   0.19% (1.34 mV)     1.41%     2.00%
-VDD    ``lane-6``, ``top-6``   0.18% (1.23 mV)     1.31% (9.15 mV)     1.85%
-VSS    ``lane-6``, ``top-6``   0.18% (1.26 mV)     1.42% (9.93 mV)     2.00%
-====== ======================= =================== =================== ======================
+======= ====================== ================= ================= ==================
+Rail    Runs                   Lane              Top               Sum at 1.25 times
+======= ====================== ================= ================= ==================
+VDD     ``lane-7``, ``top-7``  0.22% (1.53 mV)   1.30% (9.11 mV)   1.90%
+VSS     ``lane-7``, ``top-7``  0.19% (1.34 mV)   1.41% (9.89 mV)   2.00%
+======= ====================== ================= ================= ==================
 
-On ``lane-6`` and ``top-6``, with the register files at their stated power
-alone (2.5 mW per active 128x64 and 1.0 mW per active 32x46 macro), the sums
-are 1.451% and 1.565%. The worst points of the top are the lanes' own supply
-points, because the top solves each lane as one instance that draws the power
-of its own run. On VSS the east column of lanes dropped 9.8 to 9.9 mV against
-5.2 to 5.3 mV in the west column on ``top-6``. Every power and IR figure is an
-estimate (section What is estimated, waived or open).
+These figures come from the release runs of commit e6c9b4f, which read the
+layouts of ``lane-7`` and ``top-7`` (``runs/release.rst``). With the register
+files at their stated power alone (2.5 mW per active 128x64 and 1.0 mW per
+active 32x46 macro), the sums are 1.49% and 1.57%. The worst points of the
+top are the lanes' own supply points, because the top solves each lane as one
+instance that draws the power of its own run. On VSS the east column of lanes
+drops 9.7 to 9.9 mV against 5.1 to 5.3 mV in the west column. Every power and
+IR figure is an estimate (section What is estimated, waived or open).
 
 Test
 ----
@@ -309,13 +308,12 @@ estimates.
   each active macro, added to what their typical-only Liberty gives, so every
   power, current and IR figure is an estimate and errs high. Sign-off
   measures power on the workload at TT. The lane takes 56.2 mW (run
-  ``lane-7``), and the top 478.4 with its eight lanes (run
-  ``top-7``).
+  ``lane-7``), and the top 478.4 mW with its eight lanes (run ``top-7``),
+  in the release runs of commit e6c9b4f.
 * The drops are static. Dynamic drop and the package are not analysed.
 * The latency and throughput figures come from RTL simulation. Gate-level
-  simulation of the twelve bench runs passes on the final netlists of
-  ``lane-7`` and ``top-6``, and on ``top-7`` it is one of the checks of the
-  whole run.
+  simulation of the twelve bench runs is one of the checks of each whole
+  run, and passed in the release runs on ``lane-7`` and ``top-7``.
 
 Sign-off accepts these items on their written reasons, in
 ``signoff/dmvr_lane.toml`` and ``signoff/dmvr_top.toml``.
@@ -345,7 +343,7 @@ retimed registers of ``u_final`` and      synthesis shares and re-encodes them, 
 These points are open.
 
 * Sign-off's DRC deck runs on a sample of windows, 45 of the lane's 224 and
-  568 of the top's 2,838 of the top's, so the rest of the layout has not been
+  568 of the top's 2,838, so the rest of the layout has not been
   checked for DRC.
 * The routed lane stands at 57.8% utilization, within the floorplan check's
   band of 4 points but above the 54% from which the outline was set. About

@@ -15,3 +15,5 @@ lane-6,dmvr_lane,8_final,29.7,0.0,0.0,8.5,0,0,60082,9.6,10087.3,58.2,158.382 x 1
 top-6,dmvr_top,8_final,-0.0,0.0,0.0,9.5,0,0,48487,8.7,5855.6,65.5,423.360 x 652.320,96594a5,routed on the views of lane-6 with the constraints of f1d71a7
 lane-7,dmvr_lane,8_final,36.4,0.0,0.0,5.3,0,0,59013,9.8,9990.8,57.8,158.382 x 138.240,96594a5,75 ps clock-path slew limit and views written with the extracted wires (scripts of a9b9dee)
 top-7,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 x 652.320,96594a5,routed on the views of lane-7 with wires and the 75 ps clock-path slew limit (scripts of a9b9dee)
+release-1.0,dmvr_lane,8_final,36.4,0.0,0.0,5.3,0,0,59013,9.8,9990.8,57.8,158.382 x 138.240,96594a5,make signoff RELEASE=1 from a clean checkout of e6c9b4f; final reports equal to lane-7; release sign-off PASS
+release-1.0,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 x 652.320,96594a5,make signoff RELEASE=1 from a clean checkout of e6c9b4f; final reports equal to top-7; release sign-off PASS
