@@ -1097,17 +1097,21 @@ The lane's whole run on ``lane-7``, built from the scripts of a9b9dee, gives
 SIGNOFF PASS with 29 checks passed. It takes 56.2 mW on the workload at TT,
 routes 59,013 cells over 357,976 um of wire and has no judged DRC marker.
 The top's whole run on ``top-7``, routed on the views of ``lane-7`` with
-their wires, gives SIGNOFF PASS with 29 checks passed. It takes 478.4 on the workload. A
+their wires, gives SIGNOFF PASS with 29 checks passed. It takes 478.4 mW on the workload. A
 run of its timing checks alone passed electrical, parasitics, slack, corners,
 clocks, constrained, exceptions and sdc. The design is signed off when both
-whole runs pass and the project's own checks pass on the same layouts.
+whole runs pass and the project's own checks pass on the same layouts. That
+holds for release 1.0, commit e6c9b4f: one ``make signoff RELEASE=1`` from a
+clean checkout rebuilt both levels to these layouts, gave SIGNOFF PASS at
+both under the release bars and passed every own check
+(``runs/release.rst``).
 
 These points stay open:
 
 * The register files' Liberty is typical only, so every power and IR figure
   is an estimate.
 * Sign-off's DRC deck runs on a sample of windows, 45 of the lane's 224 and
-  568 of the top's 2,838 of the top's.
+  568 of the top's 2,838.
 * At the top, sign-off times the lanes from their views, and only the
   project's own flat timing check times the paths across their boundary.
 * The routed lane stands at 57.8% utilization, within the band but 3.8

@@ -105,3 +105,9 @@ power on the workload (TT)     56.4 mW                    56.2 mW
 routed cells                   60,082                     59,013
 verdict                        PASS                       PASS
 ============================== ========================== ==========================
+
+Since then the lane was rebuilt from a clean checkout of 5c3a8bd, with
+final reports equal to those of ``lane-7``, and its whole run with
+``--record`` (20.5 minutes at 14 cores) gave SIGNOFF PASS and wrote the
+lane's figures to ``runs/signoff.csv``. The release run of e6c9b4f then
+passed under the release bars (``runs/release.rst``).

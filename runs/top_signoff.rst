@@ -151,3 +151,7 @@ The summed figure comes from ``make check-ir-sum`` on the reports of
 ``lane-6`` and ``top-6``, because its generator holds each level's figures
 to ``runs/signoff.csv``, and the lane's whole run on ``lane-7`` was not
 recorded there.
+
+The lane's figures were recorded afterwards from a clean rebuild, and
+``runs/ir_report.rst`` was regenerated from the release runs of e6c9b4f,
+in which the top passed under the release bars (``runs/release.rst``).
