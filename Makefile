@@ -1,6 +1,7 @@
 # Triller-DMVR build
 #
 # make place                    lane through detailed placement
+# make eco                      lane routed, timed in every mode and repaired by ECO
 # make final gds views          lane routed, its GDS and its views for the top
 # make LEVEL=dmvr_top final gds top routed on the lane's views
 # make check images             floorplan check and pictures of the level
@@ -62,7 +63,7 @@ CTS_SETTINGS := CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW 
 ROUTE_SETTINGS := CLOCK_TRUNK_LAYERS RC_RULES SETUP_MARGIN HOLD_MARGIN HOLD_BUFFERS SCAN_ENABLE $(PLACE_SETTINGS)
 FINAL_SETTINGS := FILL_CELLS RC_RULES
 
-.PHONY: synth floorplan grid scan global place abstract cts groute route final gds views equivalence \
+.PHONY: synth floorplan grid scan global place abstract cts groute route eco final gds views equivalence \
   power-sources check images routed-images clean-level versions
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -74,6 +75,7 @@ abstract: $(OUT)/trial/$(DESIGN).lib
 cts: $(OUT)/6_cts.odb
 groute: $(OUT)/7_1_groute.odb
 route: $(OUT)/7_2_route.odb
+eco: $(OUT)/7_3_eco.odb
 final: $(OUT)/8_final.odb
 gds: $(OUT)/final.gds
 views: $(OUT)/$(DESIGN).lef $(foreach corner,slow typical fast,$(OUT)/$(DESIGN)_$(corner).lib)
@@ -147,10 +149,49 @@ $(eval $(call stage,5_2_detail,detail_place.tcl,$(OUT)/5_1_stitch.odb,$(PLACE_SE
 $(eval $(call stage,6_cts,cts.tcl,$(OUT)/5_2_detail.odb,$(CTS_SETTINGS)))
 $(eval $(call stage,7_1_groute,global_route.tcl,$(OUT)/6_cts.odb,$(ROUTE_SETTINGS)))
 $(eval $(call stage,7_2_route,detail_route.tcl,$(OUT)/7_1_groute.odb,$(ROUTE_SETTINGS)))
-$(eval $(call stage,8_final,final.tcl,$(OUT)/7_2_route.odb,$(FINAL_SETTINGS)))
+
+# ECO on the routed database, from its own checkpoint: every mode is timed on
+# the extracted wires and what misses is repaired and routed again
+# (flow/eco.tcl). A round with a repair is followed by another over every
+# mode, until one passes with no change; ECO_ROUNDS rounds that still change
+# something fail the stage. With nothing to repair, the database passes on
+# unchanged. The margins are sign-off's: a miss is a negative slack.
+ECO_MODES := func shift capture bist
+ECO_ROUNDS := 3
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+ECO_SETTINGS := ECO_MODES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_BUFFERS CLOCK_TRUNK_LAYERS \
+  $(PLACE_SETTINGS)
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+$(OUT)/7_3_eco.stamp: $(OUT)/7_2_route.odb $(MACRO_LEF_FILES) $(MACRO_LIB_FILES) FORCE | $(OUT)
+	@$(STAMP) $@ $(OUT)/7_2_route.odb $(OUT)/7_2_route.spef $(SDC_FILES) $(MACRO_LEF_FILES) $(MACRO_LIB_FILES) \
+	  $(FLOW_DIR)/open.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/report_timing.tcl $(FLOW_DIR)/eco.tcl \
+	  $(wildcard $(FLOW_DIR)/$(LEVEL)/*.tcl) --settings '$(call settings,$(ECO_SETTINGS))'
+
+$(OUT)/7_3_eco.odb: $(OUT)/7_3_eco.stamp | $(REPORTS) $(LOGS)
+	cp $(OUT)/7_2_route.odb $(OUT)/7_3_eco_work.odb
+	cp $(OUT)/7_2_route.spef $(OUT)/7_3_eco.spef
+	rm -f $(REPORTS)/7_3_eco.rpt
+	round=1; while true; do \
+	  rm -f $(OUT)/7_3_eco.changed; \
+	  for mode in $(ECO_MODES); do \
+	    ECO_ROUND=$$round ECO_MODE=$$mode ECO_SDC=$(abspath $(dir $(SDC_FUNC)))/$$mode.sdc \
+	      ECO_SPEF=$(abspath $(OUT)/7_3_eco.spef) ECO_REPORT=$(abspath $(REPORTS)/7_3_eco.rpt) \
+	      ECO_CHANGED=$(abspath $(OUT)/7_3_eco.changed) STAGE_INPUT=$(abspath $(OUT)/7_3_eco_work.odb) \
+	      $(RUN_LAYOUT) $(FLOW_DIR)/eco.tcl || exit 1; \
+	  done; \
+	  if [ ! -e $(OUT)/7_3_eco.changed ]; then echo "7_3_eco: round $$round passed every mode with no change"; break; fi; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "FAIL 7_3_eco: round $$round still changed the layout"; exit 1; fi; \
+	  round=$$((round + 1)); \
+	done 2>&1 | tee $(LOGS)/7_3_eco.log
+	mv $(OUT)/7_3_eco_work.odb $@
+
+$(eval $(call stage,8_final,final.tcl,$(OUT)/7_3_eco.odb,$(FINAL_SETTINGS)))
 
 # Files that come with a stage's database
 $(OUT)/7_1_groute.guide: $(OUT)/7_1_groute.odb ;
+$(OUT)/7_2_route.spef: $(OUT)/7_2_route.odb ;
 $(OUT)/final.def $(OUT)/final.v $(OUT)/$(DESIGN).lef: $(OUT)/8_final.odb ;
 
 # Merge the cells' layouts into the routed block
@@ -219,7 +260,7 @@ routed-images: $(OUT)/final.def
 # Count the cells that the clock tree, repair and fill add after detailed
 # placement, by kind and mode. The stage databases are read as they are and
 # never rebuilt, so a missing one fails the count.
-ADDED_STAGES := 5_2_detail 6_cts 7_1_groute 7_2_route 8_final
+ADDED_STAGES := 5_2_detail 6_cts 7_1_groute 7_2_route 7_3_eco 8_final
 
 .PHONY: added-cells
 added-cells: | $(REPORTS) $(LOGS)

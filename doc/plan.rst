@@ -832,6 +832,26 @@ ignores the clock latency that the port delay includes
 outside shift (constraints of f1d71a7), and ``top-6`` and ``top-7`` were
 routed with them.
 
+The routed database then passes an ECO stage before fill (``flow/eco.tcl``,
+``make eco``), which starts from its own checkpoint. It reads the wires that
+detailed routing extracted and times each of the four modes in a session of
+its own, with that mode's constraints, at SS for setup and FF for hold.
+Where an end misses, it repairs setup or hold on those wires, legalizes the
+changed cells, routes again only the nets whose pins, cells or places
+changed, extracts the wires again and times the mode once more. After any
+repair every mode is timed again, and a third round that still changes the
+layout fails the stage. An end misses when its slack is below sign-off's
+bar of 0 ps by more than 0.05 ps, half the 0.1 ps to which every report
+rounds: the lockup latches that borrow time end at 0 ps, which the timer
+gives within 0.0001 ps. On ``lane-7`` and ``top-7`` no mode misses (worst
+setup +36.4 ps and 0.0 ps, hold +5.3 ps and +8.4 ps), so the stage passes
+the routed database on unchanged and the final layouts are those of release
+1.0, byte for byte. A trial on the lane with the aims raised to +40 ps of
+setup and +8 ps of hold made the stage repair: it added 1,302 hold buffers
+and changed two cells' threshold, routed 2,630 nets again with no router
+violation, and met both aims in every mode in its second round
+(``runs/eco_trial.rst``).
+
 Sign-off's figures come from its runs on extracted parasitics in every
 mode at SS, TT and FF. The whole run on ``lane-7`` passes slack everywhere
 with +42.1 ps of setup at SS and +7.7 ps of hold at FF (+35.2 and +8.1 ps on
