@@ -101,7 +101,8 @@ def main():
                  if name.startswith("hold_") and "/" in name and value[0] != "none"}
         setup_edges = {name: float(value[0]) for name, value in figures.items()
                        if name.startswith("setup_") and "/" in name and value[0] != "none"}
-        missing = [name for name in ("setup", "setup_past_latches", "hold") if figures.get(name, ["none"])[0] == "none"]
+        missing = [name for name in ("setup", "setup_past_latches", "setup_at_macros", "hold")
+                   if figures.get(name, ["none"])[0] == "none"]
         missing += [name for name, value in figures.items() if "/" in name and value[0] == "none"]
         if missing:
             print(f"check-flat-timing: {mode} at {corner} has no path for {', '.join(missing)}")
@@ -118,9 +119,10 @@ def main():
             passed = False
         setup, hold = float(figures["setup"][0]), float(figures["hold"][0])
         flop_setup = float(figures["setup_past_latches"][0])
+        macro_setup = float(figures["setup_at_macros"][0])
         worst_edge = min(edges, key=edges.get)
         worst_setup_edge = min(setup_edges, key=setup_edges.get)
-        verdict = setup >= 0 and flop_setup >= 0 and hold >= 0 and edges[worst_edge] >= 0 and setup_edges[worst_setup_edge] >= 0
+        verdict = setup >= 0 and flop_setup >= 0 and macro_setup >= 0 and hold >= 0 and edges[worst_edge] >= 0 and setup_edges[worst_setup_edge] >= 0
         passed &= verdict
         print(f"{mode:8} {corner:6} {setup:9.4f} {flop_setup:9.4f} {hold:9.4f} {float(figures['setup_tns'][0]):10.3f} "
               f"{float(figures['hold_tns'][0]):10.3f} {edges[worst_edge]:10.4f}  {worst_edge} "
@@ -128,6 +130,7 @@ def main():
         print(f"  setup: {' '.join(figures['setup'][1:])}")
         if figures["setup_past_latches"] != figures["setup"]:
             print(f"  setup past the latches: {' '.join(figures['setup_past_latches'][1:])}")
+        print(f"  setup at the register files: {macro_setup:.4f} {' '.join(figures['setup_at_macros'][1:])}")
         print(f"  hold: {' '.join(figures['hold'][1:])}")
         if edges[worst_edge] < 0:
             print(f"  edge hold: {' '.join(figures[worst_edge][1:])}")

@@ -63,6 +63,15 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
   }
 }
 puts "FLAT setup_past_latches $past_latches"
+
+# Report the worst setup at the register files' input pins
+set macro_inputs [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fakeregfile_*"] \
+  -filter "direction == input"]
+if {[llength $macro_inputs] == 0} {
+  puts "FLAT setup_at_macros none"
+} else {
+  report_side max setup_at_macros -to $macro_inputs
+}
 puts [format "FLAT setup_tns %.4f" [expr {[total_negative_slack -max] * $time_scale}]]
 puts [format "FLAT hold_tns %.4f" [expr {[total_negative_slack -min] * $time_scale}]]
 
