@@ -321,4 +321,7 @@ Mode        Setup at SS               Setup past latches at SS  Hold at FF
 The BIST fail flags reach ``u_bist_ctrl`` with +134.6 ps of setup, so they
 need neither a register stage nor a multicycle path. Past the latches the
 worst setup ends inside the final filter of ``u_lane_0``. At the lanes' edges
-the worst slack is +74.3 ps of setup and +45.6 ps of hold.
+the worst slack is +74.3 ps of setup and +45.6 ps of hold. The paths into
+the register files' input pins, which the check has timed on its own since
+commit dbf44f1, meet setup by at least +184.0 ps at SS (``func`` and
+``capture``; +253.7 ps in ``bist``), in run ``closure-1``.

@@ -845,7 +845,7 @@ bar of 0 ps by more than 0.05 ps, half the 0.1 ps to which every report
 rounds: the lockup latches that borrow time end at 0 ps, which the timer
 gives within 0.0001 ps. On ``lane-7`` and ``top-7`` no mode misses (worst
 setup +36.4 ps and 0.0 ps, hold +5.3 ps and +8.4 ps), so the stage passes
-the routed database on unchanged and the final layouts are those of release
+the routed database on unchanged and the final DEFs are those of release
 1.0, byte for byte. A trial on the lane with the aims raised to +40 ps of
 setup and +8 ps of hold made the stage repair: it added 1,302 hold buffers
 and changed two cells' threshold, routed 2,630 nets again with no router
@@ -864,8 +864,9 @@ At the top the lanes are timed from their views, so the paths across their
 boundary are timed flat by the project's own check. On ``top-7`` and
 ``lane-7`` that check passes in every mode at SS and FF, with 0 ps of setup
 at a lockup latch, +42.2 ps past the latches at a flip-flop inside the final
-filter of ``u_lane_0``, and +7.7 ps of hold at FF. The views and the flat
-netlists agree within 2 ps at the lane boundary (see Verification).
+filter of ``u_lane_0``, +184.0 ps at the register files' input pins (run
+``closure-1``), and +7.7 ps of hold at FF. The views and the flat netlists
+agree within 2 ps at the lane boundary (see Verification).
 
 LVT is the default threshold, and SLVT, which synthesis may use only where a
 path needs it, must stay at or below 35% of the cells at each level. The
@@ -1079,8 +1080,9 @@ Check                   What it covers                              State
                                                                     2.00% on VSS, run on the
                                                                     figures of the top's whole run (1.85% and
                                                                     2.00% on ``lane-6`` and ``top-6``)
-``check-flat-timing``   the top with its lanes flattened, every     passes, setup 0 ps at a lockup latch and
-                        mode at SS and FF                           +42.2 ps past the latches, hold +7.7 ps at
+``check-flat-timing``   the top with its lanes flattened, every     passes, setup 0 ps at a lockup latch,
+                        mode at SS and FF                           +42.2 ps past the latches and +184.0 ps at
+                                                                    the register files' pins, hold +7.7 ps at
                                                                     FF (missed on ``lane-6`` and ``top-6``)
 ``check-clock-slew``    slew at every clock-tree pin against the    passes on 13,621 lane and 114,512 top
                         75 ps clock-path limit, every mode at SS    pins, worst 62.8 ps at SS
