@@ -351,8 +351,9 @@ These points are open.
   5,000 of its cells are hold buffers for shift, which stitching each band
   gate by gate would mostly remove. That change is proposed, not applied,
   and the outlines meet their locked goals as they are.
-* Nine mutants survive the bench, five in the lane and four at the top. The
-  specification (section Verification) lists them.
+* Seven mutants survive every bench, three in the lane and four at the top.
+  The specification (section Verification) lists them with the reasons,
+  which are read from the RTL and not proved.
 
 Limits
 ------

@@ -925,6 +925,20 @@ Run                               What it covers
 ``reset_together``                all resets together from a random start state
 ================================= ============================================================
 
+The lane's sign-off runs the same bench, with the lane as ``dut.u_lane_0``.
+It also runs a bench on the lane's own ports (``tb/dmvr_lane_port_tb.sv``),
+for what the top never does to a lane. Sign-off counts it for coverage and
+mutants, but not at a release and not in the gate-level simulation.
+
+================================= ============================================================
+Lane port run                     What it covers
+================================= ============================================================
+``reset_bist``                    a reset that meets a BIST read on the lane's command bus
+                                  raises no flag after the release
+``test_clock``                    with ``scan_en`` at 1 every port clock runs, and a macro whose
+                                  port is idle takes no write
+================================= ============================================================
+
 The workload run prints ``FIGURE interval_cycles``, ``FIGURE latency_cycles``
 and ``FIGURE latency_spread_cycles``. At the bench of commit add9004 all
 twelve runs pass, with an interval of 32 cycles, a latency of 282 cycles and
@@ -973,19 +987,23 @@ Level    Run                    All mutants             Control mutants
 lane     ``lane-6``             27 of 30 (90%)          18 of 20 (90%)
 lane     ``build/h_mut/lane``   27 of 30 (90%)          18 of 20 (90%)
 lane     ``lane-7``             27 of 30 (90%)          18 of 20 (90%)
+lane     ``build/h_mut2/lane``  29 of 30 (96.7%)        18 of 20 (90%)
 top      ``top-6``              28 of 30 (93.3%)        18 of 20 (90%)
 top      ``build/h_mut/top``    28 of 30 (93.3%)        18 of 20 (90%)
 ======== ====================== ======================= =======================
 
-Both levels pass the thresholds. The same nine mutants survive in every
-run, and no run of the bench can catch them within its limits. Seven change
-no output of the top, one shows only while ``scan_en`` is 1, and one needs
-more results than the bench has time for. Sign-off's proofs did not decide
-them within their time limit, so the reasons below are read from the RTL
-and are not proved.
+Both levels pass the thresholds. The same nine mutants survive the
+top-level bench in every run. The lane port bench catches two of them,
+lane mutants 9 and 18, which take the lane to 29 of 30 over all modules in
+a run of the function checks alone (``build/h_mut2/lane``, draw unchanged);
+at a release, which counts the design's own bench alone, the lane stays at
+27 of 30. No run catches the other seven within the bench's limits. Six
+change no output of the top, and one needs more results than the bench has
+time for. Sign-off's proofs did not decide them within their time limit, so
+the reasons below are read from the RTL and are not proved.
 
 ===== ====== ============================== ================================================
-Level Number Change                         Why the bench cannot catch it
+Level Number Change                         Why the top-level bench cannot catch it
 ===== ====== ============================== ================================================
 lane  9      reset of                       The flag differs only while the lane is in reset
              ``u_bist.original_read`` lost  and ``bist_en`` is high with a read. The lanes and
@@ -995,6 +1013,8 @@ lane  9      reset of                       The flag differs only while the lane
                                             ``u_bist.select`` is already 0, so the macro takes
                                             its functional read enable, and the compare
                                             register is held in reset.
+                                            The lane port bench's ``reset_bist`` run holds
+                                            the read through the reset and catches it.
 lane  18     ``wen_in`` of original macro 3 The macro samples ``wen_in`` only on an edge of
              held at 1                      its gated write clock, which runs while the write
                                             enable or ``scan_en`` is 1. With ``scan_en`` at 0
@@ -1003,6 +1023,8 @@ lane  18     ``wen_in`` of original macro 3 The macro samples ``wen_in`` only on
                                             on the final netlist, whose chains then shift.
                                             Sign-off sets such mutants aside only for macros
                                             with a kit RAM's pin names.
+                                            The lane port bench's ``test_clock`` run raises
+                                            ``scan_en`` in the RTL alone and catches it.
 lane  28     SAD lane valid 0 held at 1     At two offsets per cycle, lane 0 is valid in every
                                             phase of a pair. Between pairs the phase register
                                             holds 3, which no offset uses, and after reset it
@@ -1139,6 +1161,7 @@ These points stay open:
 * The routed lane stands at 57.8% utilization, within the band but 3.8
   points above 54%. Stitching each band gate by gate would remove about
   4,000 cells and is proposed, not applied (see Lane outline).
-* Nine mutants survive the bench, as listed above.
+* Seven mutants survive every bench, as listed above: six change no output
+  of the top, and one needs 65,536 results.
 
 ``signoff/pending`` holds no open row, and the runs stand in ``runs/``.

@@ -46,6 +46,13 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Bench on the lane's own ports, for the reset and test-clock behaviour of
+# its BIST and macro ports that the top never drives
+[[extra_bench]]
+top = "dmvr_lane_port_tb"
+files = ["tb/dmvr_lane_port_tb.sv"]
+plusargs = ["+test=reset_bist", "+test=test_clock"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
