@@ -324,4 +324,4 @@ worst setup ends inside the final filter of ``u_lane_0``. At the lanes' edges
 the worst slack is +74.3 ps of setup and +45.6 ps of hold. The paths into
 the register files' input pins, which the check has timed on its own since
 commit dbf44f1, meet setup by at least +184.0 ps at SS (``func`` and
-``capture``; +253.7 ps in ``bist``), in run ``closure-1``.
+``capture``; +253.7 ps in ``bist``), in runs ``closure-1`` and ``closure-2``.

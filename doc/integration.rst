@@ -256,8 +256,8 @@ and paths. The flow now reads the parasitics back before it writes a view
 ``top-7``. On ``lane-7`` and ``top-7`` the views and the flat netlists agree
 within 2 ps at the lane boundary, and the flat check passes in all four
 modes, with 0 ps of setup at SS at a lockup latch that borrows time, +42.2 ps
-past the latches, +184.0 ps at the register files' input pins (run
-``closure-1``), and +7.7 ps of hold at FF. At every lane's edge the setup
+past the latches, +184.0 ps at the register files' input pins (runs
+``closure-1`` and ``closure-2``), and +7.7 ps of hold at FF. At every lane's edge the setup
 slack is at least +74.3 ps and the hold slack at least +45.6 ps.
 
 Hand-off files

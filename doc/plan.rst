@@ -864,8 +864,8 @@ At the top the lanes are timed from their views, so the paths across their
 boundary are timed flat by the project's own check. On ``top-7`` and
 ``lane-7`` that check passes in every mode at SS and FF, with 0 ps of setup
 at a lockup latch, +42.2 ps past the latches at a flip-flop inside the final
-filter of ``u_lane_0``, +184.0 ps at the register files' input pins (run
-``closure-1``), and +7.7 ps of hold at FF. The views and the flat netlists
+filter of ``u_lane_0``, +184.0 ps at the register files' input pins (runs
+``closure-1`` and ``closure-2``), and +7.7 ps of hold at FF. The views and the flat netlists
 agree within 2 ps at the lane boundary (see Verification).
 
 LVT is the default threshold, and SLVT, which synthesis may use only where a
@@ -988,14 +988,17 @@ lane     ``lane-6``             27 of 30 (90%)          18 of 20 (90%)
 lane     ``build/h_mut/lane``   27 of 30 (90%)          18 of 20 (90%)
 lane     ``lane-7``             27 of 30 (90%)          18 of 20 (90%)
 lane     ``build/h_mut2/lane``  29 of 30 (96.7%)        18 of 20 (90%)
+lane     ``closure-2``          29 of 30 (96.7%)        18 of 20 (90%)
 top      ``top-6``              28 of 30 (93.3%)        18 of 20 (90%)
 top      ``build/h_mut/top``    28 of 30 (93.3%)        18 of 20 (90%)
+top      ``closure-2``          28 of 30 (93.3%)        18 of 20 (90%)
 ======== ====================== ======================= =======================
 
 Both levels pass the thresholds. The same nine mutants survive the
 top-level bench in every run. The lane port bench catches two of them,
 lane mutants 9 and 18, which take the lane to 29 of 30 over all modules in
-a run of the function checks alone (``build/h_mut2/lane``, draw unchanged);
+a run of the function checks alone (``build/h_mut2/lane``, draw unchanged)
+and in the whole run ``closure-2``;
 at a release, which counts the design's own bench alone, the lane stays at
 27 of 30. No run catches the other seven within the bench's limits. Six
 change no output of the top, and one needs more results than the bench has

@@ -1,6 +1,82 @@
 Closure: one make signoff from a clean checkout, recording
 ==========================================================
 
+Run ``closure-2``: commit 46f0e24
+---------------------------------
+
+Run ``closure-2`` is the ``make signoff`` of a fresh clone of commit
+46f0e24, beside the locked limits, with ``build/`` a link to an empty
+folder::
+
+    make signoff SIGNOFF_RUN_JOBS=11
+
+Commit 46f0e24 adds the bench on the lane's ports (``runs/mutants.rst``) to
+dbf44f1; its RTL, constraints and flow are those of dbf44f1, and its RTL
+that of 96594a5. The last line was ``PASS signoff``. It took 152 minutes of
+wall time on the 15-core machine, with the top's ECO trial
+(``runs/eco_trial.rst``) and a CI trial beside it for part of the top's
+sign-off:
+
+================================ ==================== =========
+Step                             Ended (UTC)          Minutes
+================================ ==================== =========
+start                            2026-12-25 02:05:00
+lane to GDS and its views        02:08:03             3.1
+top to GDS, on the lane's views  02:23:59             15.9
+lane's sign-off, beside the      02:30:46             22.7
+top's layout
+top's sign-off                   04:27:53             117.1
+own checks and hand-off views    04:37:06             9.2
+================================ ==================== =========
+
+The ECO stage again found no miss at either level. The final DEFs have the
+checksums of ``closure-1`` and release 1.0 (``6988b14f...`` for the lane,
+``7b02e347...`` for the top), so the layouts are still those of runs
+``lane-7`` and ``top-7``.
+
+.. code-block:: text
+
+   SIGNOFF PASS dmvr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmvr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both runs wrote their figures with ``--record``; ``runs/signoff.csv`` came
+out unchanged, as the figures equal those recorded. Lines of the lane's run:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 516 s
+   PASS  coverage     3 of 3 items passed, 684 s
+   PASS  mutants      2 of 2 items passed, 1191 s
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   note: all: 90.0% by the design's own bench alone, which is what binds at a release
+   figures: ... power_mw=56.156 period_ns=0.943 setup_slack_ns=0.042132 hold_slack_ns=0.007733 ...
+
+and of the top's:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1113 s
+   PASS  drc          3 of 3 items passed, 2705 s
+   PASS  power        5 of 5 items passed, 3496 s
+   PASS  slack        84 of 84 items passed, 4236 s
+   PASS  lvs          7 of 7 items passed, 4443 s
+   PASS  ir           2 of 2 items passed, 5239 s
+   figures: ... power_mw=478.45 period_ns=0.943 setup_slack_ns=0 hold_slack_ns=0.007882 timed_endpoints=71350 exceptions=24 excepted_endpoints=3110 max_delays_ns=10.943
+
+Every figure of the table below is unchanged but the lane's mutants over all
+modules, now 29 of 30 (96.7%) with the lane port bench; the top stays at 28
+of 30. Every own check passed with the figures listed below for
+``closure-1``, read again from ``build/signoff_logs/checks.log``: flat
+timing setup 0 ps at ``scan_lockup_18``, +42.2 ps past the latches, +184.0
+ps at the register files, hold +7.7 ps at FF in every mode (+24.1 ps at
+SS), worst lane-edge hold +45.6 ps out of ``u_lane_4``; clock-path slew margins 12.2 ps at the top and 19.7 ps in the
+lane; summed IR 1.90% VDD and 2.00% VSS.
+
+Run ``closure-1``: commit dbf44f1
+---------------------------------
+
 Run ``closure-1`` is the ``make signoff`` of a fresh clone of commit
 dbf44f1, with ``build/`` a link to an empty folder::
 

@@ -96,3 +96,63 @@ The trial's layout is not used: the hold aim of 8 ps is above sign-off's
 bar and buys nothing but area. It shows that the ECO route leaves no
 router violation and that the repaired database passes sign-off's routing
 and timing checks.
+
+Trial ``eco-trial-top``: the repair at both levels
+---------------------------------------------------
+
+The lane trial left the repair unexercised at the top. A second trial built
+both levels from the RTL in a build folder of its own (``build/eco_trial_top``,
+commit 46f0e24, whose flow scripts are those of 5fb708f), with the hold aim
+raised to +12 ps; the make variable reaches the lane's build too, so both
+levels were repaired::
+
+    make LEVEL=dmvr_top BUILD=build/eco_trial_top ECO_HOLD_MARGIN=12 final gds
+
+The lane's stage inserted 1,816 hold buffers in the functional mode of the
+first round (3,678 nets routed again, 0 router violations), raising its hold
+from +5.3 to +12.5 ps with setup unchanged at +36.3 ps. The top was then laid
+out on the repaired lane's views; its routed database had 50,970 cells and
++9.0 ps of hold, against 50,200 and +8.4 ps in ``top-7``. Its stage:
+
+.. code-block:: text
+
+   round 1 mode func     before  setup worst   -0.0000 ps (aim 0) hold worst    8.9572 ps (aim 12) MISS
+   [INFO RSZ-0046] Found 130 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1217 hold buffers.
+   round 1 mode func: 1217 cells added, 1607 cells placed or changed, 3192 nets routed again
+   [INFO DRT-9862] 687 nets go on from parts of the wires that an incremental global route took off.
+   round 1 mode func: 0 router violations after the ECO route
+   round 1 mode func     after   setup worst   -0.0000 ps (aim 0) hold worst   12.1035 ps (aim 12)
+   round 2 passed every mode with no change
+
+The worst hold ends before the repair were scan inputs of the input spine,
+the result merge and the event counters, and the register file's copy of the
+BIST flags in the ``pclk`` domain. The top's stage took 26 s, 12.7 s of it in
+the ECO route. The final stage counts 52,187 cells at 65.6% utilization.
+
+Sign-off's layout and timing checks were run on the trial's final DEF and
+GDS through a copy of the top's configuration that names the trial's files,
+the lane's views included (``build/eco_trial_top/top_trial.toml``, not
+committed)::
+
+    signoff run build/eco_trial_top/top_trial.toml --only placement,routing,antenna,parasitics,slack,electrical,clocks -j 4 --out build/eco_trial_top/so
+
+All six passed, with setup 0 ps at the borrowing lockup latch and hold
++11.5 ps, against +7.9 ps in the whole run on ``top-7``:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 818 s
+   PASS  electrical   25 of 25 items passed, 3111 s
+   PASS  parasitics   3 of 3 items passed, 3115 s
+   PASS  slack        84 of 84 items passed, 3116 s
+   PASS  clocks       44 of 44 items passed, 4464 s
+   PASS  routing      6 of 6 items passed, 4936 s
+   figures: die_area_um2=2.7617e+05 core_area_um2=2.7617e+05 cell_area_um2=5518 wire_length_um=1.4955e+06 period_ns=0.943 setup_slack_ns=0 hold_slack_ns=0.011534
+   SIGNOFF PARTIAL top_trial (not signed off): 6 passed; not applicable: antenna; not run: ...
+
+The run shared the machine with the whole sign-off of ``closure-2``, which
+the check times show. As in the lane trial, the layouts are not used: the
+aim is above sign-off's bar. The trial shows the stage repairing, routing
+again without a router violation and passing sign-off's layout and timing
+checks at both levels. DRC, LVS, power and IR were not run on it.

@@ -38,6 +38,8 @@ Level       Run                    All mutants          Control mutants
 lane        ``lane-6``, before     27 of 30             18 of 20
 lane        ``build/h_mut/lane``   27 of 30             18 of 20
 lane        ``build/h_mut2/lane``  29 of 30             18 of 20, with the lane port bench
+lane        ``closure-2``          29 of 30             18 of 20, with the lane port bench
+top         ``closure-2``          28 of 30             18 of 20
 top         ``top-6``, before      28 of 30             18 of 20
 top         ``build/h_mut/top``    28 of 30             18 of 20
 =========== ====================== ==================== ==========================================

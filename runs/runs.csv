@@ -20,3 +20,6 @@ release-1.0,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 
 eco-trial,dmvr_lane,8_final,40.5,0.0,0.0,11.1,0,0,60315,9.6,10066.1,58.1,158.382 x 138.240,96594a5,ECO stage on the inputs of lane-7 with its aims raised to +40 ps setup and +8 ps hold (scripts of 5fb708f); sign-off's layout and timing checks pass; not used
 closure-1,dmvr_lane,8_final,36.4,0.0,0.0,5.3,0,0,59013,9.8,9990.8,57.8,158.382 x 138.240,96594a5,make signoff from a clean checkout of dbf44f1 (ECO stage and recording); ECO found no miss; final DEF equal to lane-7; sign-off PASS
 closure-1,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 x 652.320,96594a5,make signoff from a clean checkout of dbf44f1 (ECO stage and recording); ECO found no miss; final DEF equal to top-7; sign-off PASS
+eco-trial-top,dmvr_top,8_final,-0.0,0.0,0.0,12.1,0,0,52187,6.1,6040.1,65.6,423.360 x 652.320,96594a5,ECO stage at both levels with the hold aim raised to +12 ps (scripts of 5fb708f; lane 1816 and top 1217 hold buffers); sign-off's layout and timing checks pass on the top (hold +11.5 ps); not used
+closure-2,dmvr_lane,8_final,36.4,0.0,0.0,5.3,0,0,59013,9.8,9990.8,57.8,158.382 x 138.240,96594a5,make signoff from a clean checkout of 46f0e24 (lane port bench added); ECO found no miss; final DEF equal to lane-7; sign-off PASS; mutants 29 of 30 and 18 of 20
+closure-2,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 x 652.320,96594a5,make signoff from a clean checkout of 46f0e24 (lane port bench added); ECO found no miss; final DEF equal to top-7; sign-off PASS
