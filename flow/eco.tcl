@@ -13,7 +13,7 @@
 # a repair creates. An end misses when its slack is below ECO_SETUP_MARGIN
 # or ECO_HOLD_MARGIN by more than half the 0.1 ps to which every report
 # rounds: a lockup latch that borrows time ends at 0 ps, which the timer
-# gives as a few femtoseconds either side.
+# gives within 0.0001 ps either side.
 
 set corners {slow fast}
 source $::env(FLOW_DIR)/open.tcl
