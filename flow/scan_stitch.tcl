@@ -265,25 +265,181 @@ puts "scan flops: [llength $flops], by clock: $clocks"
 
 if {$::env(SCAN_LANE_MAP) eq ""} {
 
+  # Find the clock gate behind a clock pin, or the clock port where no gate
+  # stands between them
+  proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [$bterm getName]
+        }
+      }
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        return [$inst getName]
+      }
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    error "no clock gate or clock port found behind [[$iterm getInst] getName]"
+  }
+
+  # Order flops nearest first, starting from a point
+  proc nearest_first {flops x y} {
+    set ordered {}
+    while {[llength $flops] > 0} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach flop $flops {
+        set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $flops $best]
+      set flops [lreplace $flops $best $best]
+      lappend ordered $flop
+      set x [lindex $flop 1]
+      set y [lindex $flop 2]
+    }
+    return $ordered
+  }
+
+  # Reverse every run of flops whose reversal shortens the path, keeping
+  # the first and the last flop in place, until no reversal gains
+  proc untangle {flops} {
+    set count [llength $flops]
+    set xs {}
+    set ys {}
+    foreach flop $flops {
+      lappend xs [lindex $flop 1]
+      lappend ys [lindex $flop 2]
+    }
+    set changed 1
+    while {$changed} {
+      set changed 0
+      for {set i 0} {$i < $count - 3} {incr i} {
+        set ax [lindex $xs $i]
+        set ay [lindex $ys $i]
+        set bx [lindex $xs $i+1]
+        set by [lindex $ys $i+1]
+        for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
+          set cx [lindex $xs $j]
+          set cy [lindex $ys $j]
+          set dx [lindex $xs $j+1]
+          set dy [lindex $ys $j+1]
+          if {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy)
+              < abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy)} {
+            set first [expr {$i + 1}]
+            set xs [lreplace $xs $first $j {*}[lreverse [lrange $xs $first $j]]]
+            set ys [lreplace $ys $first $j {*}[lreverse [lrange $ys $first $j]]]
+            set flops [lreplace $flops $first $j {*}[lreverse [lrange $flops $first $j]]]
+            set bx $cx
+            set by $cy
+            set changed 1
+          }
+        }
+      }
+    }
+    return $flops
+  }
+
+  # Drive a long scan hop from a buffer beside the launching flop, so that
+  # the hop's wire loads the buffer and not the flop's functional net.
+  # Returns the net that the buffer drives.
+  set branch_master [$db findMaster $::env(SCAN_BRANCH_BUFFER)]
+  if {$branch_master eq "NULL"} {
+    error "no scan branch buffer $::env(SCAN_BRANCH_BUFFER)"
+  }
+  set branches 0
+  proc branch_net {launch} {
+    set box [$launch getBBox]
+    set buffer [add_cell $::branch_master scan_branch_$::branches [$box xMin] [$box yMin]]
+    set branch [odb::dbNet_create [ord::get_db_block] scan_branch_${::branches}_out]
+    incr ::branches
+    [$buffer findITerm A] connect [[$launch findITerm QN] getNet]
+    [$buffer findITerm Y] connect $branch
+    return $branch
+  }
+  set branch_length [expr {round($::env(SCAN_BRANCH_LENGTH) * $units)}]
+
   # Cut the lane into bands from south to north, one segment each, with
   # lengths within one flop of each other
   set sorted [lsort -real -index 2 $flops]
   set count [llength $sorted]
   set first 0
+  set crossings 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$count / $chain_count + ($chain < $count % $chain_count)}]
     set band [lrange $sorted $first [expr {$first + $length - 1}]]
     incr first $length
 
-    # Run the band from the west to the east edge
-    set band [serpentine $band 1 0]
-    lassign [stitch $band [[$block findBTerm scan_in\[$chain\]] getNet]] net clock
+    # Group the band by clock gate. A hop between two gates parts the
+    # launch and capture clocks high in the tree and needs hold buffers in
+    # shift, so each group is run whole, nearest flop first from where the
+    # last one ended, and the groups follow their mean x from the west.
+    set groups [dict create]
+    foreach flop $band {
+      dict lappend groups [clock_gate [[lindex $flop 0] findITerm CLK]] $flop
+    }
+    set means {}
+    dict for {gate members} $groups {
+      set sum 0
+      foreach flop $members {
+        incr sum [lindex $flop 1]
+      }
+      lappend means [list $gate [expr {double($sum) / [llength $members]}]]
+    }
+    set start [[$block findBTerm scan_in\[$chain\]] getBBox]
+    set x [$start xMin]
+    set y [$start yMin]
+    set ordered {}
+    foreach mean [lsort -real -index 1 $means] {
+      set run [untangle [nearest_first [dict get $groups [lindex $mean 0]] $x $y]]
+      lappend ordered {*}$run
+      set x [lindex $run end 1]
+      set y [lindex $run end 2]
+    }
+    incr crossings [expr {[dict size $groups] - 1}]
+    lassign [stitch $ordered [[$block findBTerm scan_in\[$chain\]] getNet]] net clock
+
+    # Buffer the hops that are longer than the branch length, the last one
+    # to the lockup latch beside the scan output included
+    set buffered $branches
+    foreach launch [lrange $ordered 0 end-1] capture [lrange $ordered 1 end] {
+      if {abs([lindex $launch 1] - [lindex $capture 1]) + abs([lindex $launch 2] - [lindex $capture 2]) > $branch_length} {
+        set scan_input [[lindex $capture 0] findITerm SI]
+        $scan_input disconnect
+        $scan_input connect [branch_net [lindex $launch 0]]
+      }
+    }
+    set port [[$block findBTerm scan_out\[$chain\]] getBBox]
+    set last [lindex $ordered end]
+    if {abs([lindex $last 1] - [$port xMin]) + abs([lindex $last 2] - [$port yMin]) > $branch_length} {
+      set net [branch_net [lindex $last 0]]
+    }
 
     # End the segment in a lockup latch beside its scan output
-    set port [[$block findBTerm scan_out\[$chain\]] getBBox]
     lockup $net $clock [$port xMin] [$port yMin] [release_port scan_out\[$chain\]]
-    puts "segment $chain: $length flops"
+    puts "segment $chain: $length flops under [dict size $groups] clock gates, [expr {$branches - $buffered}] hops buffered"
   }
+  puts "segments cross from gate to gate $crossings times, and $branches hops over $::env(SCAN_BRANCH_LENGTH) um are buffered"
 
 } else {
 
