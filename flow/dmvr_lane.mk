@@ -58,10 +58,13 @@ EQUIVALENCE_CLOCKS := clk
 # Placement
 PLACE_DENSITY := 0.62
 
-# Clock tree and repair, in ps. The skew bound leaves room inside the 30 ps
-# within which the port registers must see the mean clock arrival, and the
-# slew aim at SS keeps the typical clock-pin slew under 60 ps.
-CLOCK_MAX_SKEW := 25
+# Clock tree and repair, in ps. The slew aim at SS keeps the typical
+# clock-pin slew under 60 ps. At a skew limit of 25 ps the tree builder
+# pads the faster branches to the slowest one, and a move of a few flops
+# changed the tree between 613 and 967 buffers. From 30 ps on it keeps a
+# tree of about 21 ps with 490 to 570 buffers, and the port registers stay
+# within the 30 ps of the mean clock arrival that sign-off allows.
+CLOCK_MAX_SKEW := 32
 CLOCK_MAX_SLEW := 60
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
