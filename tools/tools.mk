@@ -8,6 +8,11 @@ RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 LAYOUT_TOOL := laypnr
 RUN_LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 
+# Hold repair of the ECO stage pads only the ends under its aim. Without
+# this option the layout tool also pads the ends that meet the aim narrowly,
+# which at the lane added 1,073 buffers for one end under its aim.
+ECO_HOLD_OPTIONS := -hold_missed_only
+
 # Equivalence of the last placed netlist with the RTL
 RUN_EQUIVALENCE = tools/equivalence.sh
 
