@@ -156,14 +156,15 @@ $(eval $(call stage,7_2_route,detail_route.tcl,$(OUT)/7_1_groute.odb,$(ROUTE_SET
 # (flow/eco.tcl). A round with a repair is followed by another over every
 # mode, until one passes with no change; ECO_ROUNDS rounds that still change
 # something fail the stage. With nothing to repair, the database passes on
-# unchanged. The margins are sign-off's: a miss is a negative slack.
+# unchanged. A miss is a slack under the level's aim, which is sign-off's 0
+# unless its settings raise it.
 ECO_MODES := func shift capture bist
 ECO_ROUNDS := 3
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
-ECO_SETTINGS := ECO_MODES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_BUFFERS CLOCK_TRUNK_LAYERS \
+ECO_SETTINGS := ECO_MODES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_OPTIONS HOLD_BUFFERS CLOCK_TRUNK_LAYERS \
   $(PLACE_SETTINGS)
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_OPTIONS
 
 $(OUT)/7_3_eco.stamp: $(OUT)/7_2_route.odb $(MACRO_LEF_FILES) $(MACRO_LIB_FILES) FORCE | $(OUT)
 	@$(STAMP) $@ $(OUT)/7_2_route.odb $(OUT)/7_2_route.spef $(SDC_FILES) $(MACRO_LEF_FILES) $(MACRO_LIB_FILES) \

@@ -69,6 +69,12 @@ CLOCK_MAX_SLEW := 60
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
 
+# ECO aim for hold on the routed lane, in ps. The flow's extraction read the
+# worst hold end, an input register behind org_data, 1.6 ps above sign-off
+# (6.6 against 5.1 ps), so the ECO stage pads the ends under 9.5 ps. In run
+# lane-8 that took 5 buffers.
+ECO_HOLD_MARGIN := 9.5
+
 # Picture width in pixels, enough for single cells to show
 IMAGE_WIDTH := 640
 

@@ -108,8 +108,10 @@ unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
 if {$setup_miss} {
   repair_timing -setup -setup_margin $setup_margin
 }
+# Pad the ends under the aim, with the options that keep the repair off the
+# ends that meet it
 if {$hold_miss} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_OPTIONS) -max_buffer_percent 20
 }
 set_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
 detailed_placement
