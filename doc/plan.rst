@@ -504,9 +504,17 @@ the build (``chains.json``), where the floorplan check and the scan shift
 check read it.
 
 Each lane has 16 segments. Its flip-flops are cut into 16 bands from south to
-north, and each band is run from the west edge to the east edge and ends in a
-lockup latch that opens on the low phase of ``clk``, beside its ``scan_out``
-pin. The lane's 13,493 flip-flops give segments of 843 or 844.
+north, and each band ends in a lockup latch that opens on the low phase of
+``clk``, beside its ``scan_out`` pin. The lane's 13,493 flip-flops give
+segments of 843 or 844. Inside a band the flip-flops are grouped by the clock
+gate behind their clock pin, the ungated ones forming one more group, and
+the groups follow each other by their mean x from the west. Each group runs
+nearest flip-flop first from where the last one ended, and runs whose
+reversal shortens the group's path are reversed. A hop between two gates
+parts the launch and capture clocks high in the tree and needs hold buffers
+in shift, so the lane's segments cross gates only 299 times. A hop longer
+than 10 um gets a BUFx2 beside its launching flip-flop, because the scan
+wire hangs on the flip-flop's functional output.
 
 The top has 16 chains from ``scan_in`` to ``scan_out``. Chain n starts with a
 share of the top's flip-flops, ``pclk`` ones before ``clk`` ones, and ends the
@@ -616,21 +624,23 @@ Run              Utilization  Stage
 ``lane-7``       55.2%        detailed placement, RTL 96594a5, 75 ps clock
                               slew limit
 ``lane-7``       57.8%        routed
+``lane-8``       55.2%        detailed placement, chains stitched gate by gate
+``lane-8``       56.6%        routed
 ================ ============ =================================================
 
 The 54% is the placed utilization from which the outline was set, and the
 floorplan check judges the lane after detailed placement. Run ``lane-7`` has
 51,582 cells at 55.2% there and 59,013 cells at 57.8% when routed, so the
-routed lane also lies within the band. The clock tree and repair add 7,773
-cells (565 um2) and remove 342. About 5,000 of the added cells are hold
-buffers for shift, on scan hops between flip-flops under different clock
-gates, because the chains run each band west to east by location alone
-(``runs/lane_growth.rst``). Port buffers are not among the added cells,
-because detailed placement adds them (798) and the placed figure counts them.
-Stitching each band gate by gate removed about 4,000 routed cells in a trial,
-for 7.9 ps of routed setup slack and 2.8% more vectorless power. It is
-proposed and not applied. The die of 21,894.7 um2 meets the locked goal of at
-most 21,900 um2.
+routed lane also lies within the band. Its clock tree and repair added 7,773
+cells (565 um2), 4,997 of them hold buffers for shift on scan hops between
+flip-flops under different clock gates, because the chains ran each band west
+to east by location alone (``runs/lane_growth.rst``). Port buffers are not
+among the added cells, because detailed placement adds them (798) and the
+placed figure counts them. Run ``lane-8`` stitches each band gate by gate and
+bounds the lane's clock skew at 32 ps. It has 51,847 cells at 55.2% after
+detailed placement and 54,643 cells at 56.6% when routed, with 545 clock
+buffers and 521 hold buffers for shift (``runs/lane_scan_order.rst``). The
+die of 21,894.7 um2 meets the locked goal of at most 21,900 um2.
 
 The first outline of 130.032 x 114.48 um was sized before any synthesis and
 would have been filled to about 78%.
@@ -714,7 +724,10 @@ Clocking
 horizontal spine. Each lane builds its own tree from its ``clk`` pin, and the
 top's tree balances the lanes' insertion delays, which the lane's timing
 views carry, against its own registers. Both trees are built from LVT
-buffers up to BUFx12 with the skew bounded at 25 ps. The tree builder places
+buffers up to BUFx12, with the skew bounded at 25 ps at the top and 32 ps in
+the lane. At 25 ps the tree builder padded the lane's tree to between 613
+and 967 buffers by chance of placement, and from 30 ps on it keeps a tree of
+about 21 ps with 490 to 570 buffers (``runs/lane_scan_order.rst``). The tree builder places
 the top's buffers itself, so its root is not fixed at the crossing of the
 spines. ``pclk`` and ``tck`` have small trees in the control strip.
 

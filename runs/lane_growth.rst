@@ -199,6 +199,16 @@ cannot ease while the flat hold across the lane boundary misses by 10.7 ps,
 and each register-file input needs the 50 ps of hold that its Liberty
 gives.
 
+Applied in run ``lane-8`` (``runs/lane_scan_order.rst``). The groups follow
+their mean x as proposed, but each runs nearest flop first with crossing
+hops reversed out, not as a serpentine, which gives 24,578 um of scan wire
+against the trial's 35,859. Every hop longer than 10 um gets a buffer beside
+its launching flop, which keeps the scan wire off the functional nets. The
+914 clock buffers of the trial came from the skew limit of 25 ps, under
+which the tree builder pads the faster branches to the slowest one by
+chance of placement, so the lane's ``CLOCK_MAX_SKEW`` is now 32.
+``HOLD_MARGIN`` and the port and register-file buffers stay as they were.
+
 What was not checked
 --------------------
 
@@ -207,4 +217,5 @@ timed, and the scan shift simulation did not run on the regrouped chains.
 The equivalence proof was not run on ``growth-gate``. The power figures rest
 on default activity and on the register files' typical-only Liberty, and
 are estimates. Why the tree builder made 914 buffers on the regrouped
-placement against 668 was not traced.
+placement against 668 was not traced in these runs. The record of run
+``lane-8`` traces it.

@@ -23,3 +23,6 @@ closure-1,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 x 
 eco-trial-top,dmvr_top,8_final,-0.0,0.0,0.0,12.1,0,0,52187,6.1,6040.1,65.6,423.360 x 652.320,96594a5,ECO stage at both levels with the hold aim raised to +12 ps (scripts of 5fb708f; lane 1816 and top 1217 hold buffers); sign-off's layout and timing checks pass on the top (hold +11.5 ps); not used
 closure-2,dmvr_lane,8_final,36.4,0.0,0.0,5.3,0,0,59013,9.8,9990.8,57.8,158.382 x 138.240,96594a5,make signoff from a clean checkout of 46f0e24 (lane port bench added); ECO found no miss; final DEF equal to lane-7; sign-off PASS; mutants 29 of 30 and 18 of 20
 closure-2,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 x 652.320,96594a5,make signoff from a clean checkout of 46f0e24 (lane port bench added); ECO found no miss; final DEF equal to top-7; sign-off PASS
+growth-gate-repeat,dmvr_lane,6_cts,24.8,0.0,0.0,10.0,,,54322,11.6,9746.4,56.6,158.382 x 138.240,96594a5,repeat of growth-gate (serpentine by clock gate) on a copy of the scripts; scan wire 35859 um; -58.6 ps at detailed placement; 914 clock buffers as in the trial
+gate-stitch,dmvr_lane,7_1_groute,33.9,0.0,0.0,10.0,0,,55423,10.7,9822.9,57.0,158.382 x 138.240,96594a5,bands stitched gate by gate nearest flop first with 251 scan branch buffers; CLOCK_MAX_SKEW 25 gave 946 clock buffers; stopped at global route
+lane-8,dmvr_lane,8_final,36.5,0.0,0.0,9.7,0,0,54643,10.6,9731.1,56.6,158.382 x 138.240,96594a5,gate-by-gate stitch with 267 scan branch buffers; CLOCK_MAX_SKEW 32 (545 clock buffers); ECO hold aim 9.5 ps (5 buffers); 521 shift hold buffers; sign-off parts pass: setup +41.7 ps hold +8.2 ps power 55.64 mW; top not rebuilt
