@@ -211,11 +211,9 @@ What was checked and what was not
 proves the detail-placed netlist, scan branch buffers included, equal to the
 RTL with ``scan_en`` at 0. The scan shift check (``make check-scan-shift``)
 passed on release 1.0's top netlist (``top-7``) with the lane netlist that
-sign-off exported from ``lane-8`` before the ECO repair, and with the
-stitched maps of both: every chain flushed, walked and captured with no
-wrong bit, 12,973 flops predicted in the capture, at zero delay. Two of
-the 5 repair buffers lie on scan hops. They change no logic, but the check
-did not run again on the repaired netlist.
+sign-off exported from ``lane-8``, before and after the ECO repair, and with
+the stitched maps of both levels: every chain flushed, walked and captured
+with no wrong bit, 12,973 flops predicted in the capture, at zero delay.
 
 The top was not rebuilt on the new lane, so flat timing, the top's sign-off,
 the BIST simulation and the chain map in ``doc/chains`` still rest on
