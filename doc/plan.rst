@@ -725,11 +725,11 @@ horizontal spine. Each lane builds its own tree from its ``clk`` pin, and the
 top's tree balances the lanes' insertion delays, which the lane's timing
 views carry, against its own registers. Both trees are built from LVT
 buffers up to BUFx12, with the skew bounded at 25 ps at the top and 32 ps in
-the lane. At 25 ps the tree builder padded the lane's tree to between 613
-and 967 buffers by chance of placement, and from 30 ps on it keeps a tree of
-about 21 ps with 490 to 570 buffers (``runs/lane_scan_order.rst``). The tree builder places
-the top's buffers itself, so its root is not fixed at the crossing of the
-spines. ``pclk`` and ``tck`` have small trees in the control strip.
+the lane. At 25 ps the tree builder pads the lane's faster branches to the
+slowest one, which gave between 613 and 967 buffers by chance of placement,
+and from 30 ps on it keeps a tree of about 21 ps with 490 to 570 buffers
+(``runs/lane_scan_order.rst``). The tree builder places the top's buffers
+itself, so its root is not fixed at the crossing of the spines. ``pclk`` and ``tck`` have small trees in the control strip.
 
 In run ``lane-5`` the lane's tree has 912 buffers and reaches its registers
 276 to 286 ps after the clock pin, with every register-file clock pin within
