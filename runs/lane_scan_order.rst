@@ -156,7 +156,8 @@ The first two columns come from release 1.0 and from the record of the trial
 (``runs/lane_growth.rst``). Sign-off's figures come from ``signoff run
 signoff/dmvr_lane.toml --only ...`` into ``build/so_lane`` (before the ECO
 repair: placement, routing, parasitics, slack, clocks, electrical and power)
-and ``build/so_lane_eco`` (after it: the same without clocks). Setup is at
+and ``build/so_lane_eco`` with ``build/so_lane_clocks`` (after it: the
+same parts, clocks run alone). The clock figures came out equal in both. Setup is at
 SS and hold at FF, the worst of the four modes, with hold counting the 8 ps
 of uncertainty. Cell counts come from ``make added-cells``, and the flow's
 slack from its stage reports.
@@ -219,8 +220,7 @@ The top was not rebuilt on the new lane, so flat timing, the top's sign-off,
 the BIST simulation and the chain map in ``doc/chains`` still rest on
 ``lane-7``. The input registers of ``lane-8`` see the clock up to 13.4 ps
 from the mean (12.0 ps in ``lane-7``), which flat hold across the boundary
-will see. Sign-off's clocks check ran only before the ECO repair, which
-added 5 hold buffers and moved no clock cell. The sign-off checks of the
+will see. The sign-off checks of the
 design, bench, equivalence, crossings, grid, IR, DRC and LVS were not run
 on ``lane-8``. The tree builder's behaviour at a limit of 25 ps was
 inferred from the trees it built, not from its source.
