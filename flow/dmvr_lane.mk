@@ -45,19 +45,35 @@ SCAN_LOCKUP := DLLx1_ASAP7_75t_L
 SCAN_OUTPUT_GATE :=
 SCAN_LANE_MAP :=
 
+# Each band runs gate by gate, and a hop longer than 10 um gets a buffer
+# beside its launching flop. At SS an SDFHx1 output slows by about 1 ps for
+# each um of wire that it drives, and the scan wire hangs on the functional
+# net of the flop.
+SCAN_BRANCH_BUFFER := BUFx2_ASAP7_75t_L
+SCAN_BRANCH_LENGTH := 10
+
 # Clocks of the equivalence proof
 EQUIVALENCE_CLOCKS := clk
 
 # Placement
 PLACE_DENSITY := 0.62
 
-# Clock tree and repair, in ps. The skew bound leaves room inside the 30 ps
-# within which the port registers must see the mean clock arrival, and the
-# slew aim at SS keeps the typical clock-pin slew under 60 ps.
-CLOCK_MAX_SKEW := 25
+# Clock tree and repair, in ps. The slew aim at SS keeps the typical
+# clock-pin slew under 60 ps. At a skew limit of 25 ps the tree builder
+# pads the faster branches to the slowest one, and a move of a few flops
+# changed the tree between 613 and 967 buffers. From 30 ps on it keeps a
+# tree of about 21 ps with 490 to 570 buffers, and the port registers stay
+# within the 30 ps of the mean clock arrival that sign-off allows.
+CLOCK_MAX_SKEW := 32
 CLOCK_MAX_SLEW := 60
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
+
+# ECO aim for hold on the routed lane, in ps. The flow's extraction read the
+# worst hold end, an input register behind org_data, 1.6 ps above sign-off
+# (6.6 against 5.1 ps), so the ECO stage pads the ends under 9.5 ps. In run
+# lane-8 that took 5 buffers.
+ECO_HOLD_MARGIN := 9.5
 
 # Picture width in pixels, enough for single cells to show
 IMAGE_WIDTH := 640
