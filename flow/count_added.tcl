@@ -181,6 +181,29 @@ proc hold_mode {inst} {
   return "func and shift"
 }
 
+# Hold buffers that a net reaches through buffers and inverters
+proc buffered_holds {net depth} {
+  set found {}
+  if {$depth > 64} {
+    error "buffer chain deeper than 64 at net [$net getName]"
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![buffer_like [$inst getMaster]]} {
+      continue
+    }
+    if {[kind_of [$inst getName] [[$inst getMaster] getName]] eq "hold buffer"} {
+      lappend found [$inst getName]
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[buffered_holds [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
 # Sort the added cells by kind, stage and mode
 set final_stage [lindex $stages end]
 set others {}
@@ -304,6 +327,30 @@ puts $out "Pins that the hold buffers reach"
 puts $out [format "%-22s %7s %7s" kind buffers pins]
 foreach kind [lsort [array names hold_sinks]] {
   puts $out [format "%-22s %7d %7d" $kind $hold_sinks($kind) [dict size $hold_pins($kind)]]
+}
+puts $out ""
+
+# Count the hold buffers behind the input ports, by port name
+set port_holds [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set port [regsub {\[\d+\]$} [$bterm getName] {}]
+  foreach name [buffered_holds $net 0] {
+    if {![dict exists $port_holds $name]} {
+      dict set port_holds $name $port
+    }
+  }
+}
+puts $out "Hold buffers behind input ports: [dict size $port_holds]"
+set by_port [dict create]
+foreach port [dict values $port_holds] {
+  dict incr by_port $port
+}
+foreach port [lsort [dict keys $by_port]] {
+  puts $out [format "  %-20s %7d" $port [dict get $by_port $port]]
 }
 puts $out ""
 puts $out "Cells of $placed removed or resized by $final_stage"
