@@ -87,11 +87,91 @@ about 160 ps. Inside, the lane registers its inputs at the west edge and drives 
 outputs from registers at the east edge, so it needs about 80 ps of its 538.
 These figures are estimates from the library tables, not from a layout.
 
-The minimum delays are 0. The lane therefore meets hold with its inputs
-changing at the mean clock arrival, and the top's clock-to-output and wires
-cover the skew between the two levels. Inputs are driven by BUFx4_ASAP7_75t_R
-and outputs carry 4 fF, the driver and load of the top's specification, which
-match a repeater placed in the channel next to each pin.
+Inputs are driven by BUFx4_ASAP7_75t_R and outputs carry 4 fF, the driver
+and load of the top's specification, which match a repeater placed in the
+channel next to each pin. The minimum output delay is 0.
+
+Every input has a minimum delay of 25 ps in every mode. Each lane input is
+launched by a register of the top (a branch register of the input spine, a
+valid register of the dealer, the last stage of the reset pipeline or a
+register of the BIST controller), so it cannot change before that register's
+clock edge, clock-to-output and wire have passed. The lane counts the
+minimum from the early clock arrival at its register nearest the mean
+arrival, and times the capturing register late with no common path to
+credit. With a minimum of 0 it put 1,038 hold buffers behind its inputs, in
+its densest part.
+
+The figure comes from the final netlists and sign-off parasitics of release
+1.0 (``lane-7`` and ``top-7``, rebuilt unchanged as ``closure-2``). At each
+of the 5,416 loads of the eight lanes' input pins, the hold slack of the
+flat top was compared with the lane's own hold slack at the same load under
+a minimum of 0, in every mode at FF and SS. The difference is the minimum
+input delay that the top delivered. The least is 33.7 ps, at FF and in
+every mode, on ``win_data[233]`` of ``u_lane_2``, which
+``u_input_spine.branch_win_data[1257]`` launches and ``u_input.row_l1[3]``
+captures. Its terms at FF, rounded, are these:
+
+================================================================ =========
+Term                                                             ps
+================================================================ =========
+branch register clock, early                                     344.0
+lane register clock, late                                        381.3
+common-path credit, above ``clkbuf_2_0_0_clk``                   +8.5
+skew across the boundary                                         -28.8
+skew that the lane's own check charges (127.5 early, 150.8 late) +23.3
+clock-to-output of the branch register, inverter and wire        +38.8
+less the modelled driver of the lane's own check                 -0.3
+lane path from the pin, flat against alone                       +0.8
+delivered minimum input delay                                    33.7
+================================================================ =========
+
+The top balances its tree against the lanes' clock-tree latency from their
+timing views, so at nominal delay the two registers see the edge within
+about 1 ps. The derates make the skew. Below the common point the launching
+clock has 275.5 ps of early delay and the capturing clock 304.3 ps of late
+delay (166.6 ps in the top and 137.7 ps in the lane), and the 5% derate
+takes 14.5 ps from each. The lane's own check already charges 23.3 ps of
+that skew between its budget point and this register, so the top adds
+5.5 ps, and the branch register's clock-to-output and wire leave 33.7 ps.
+
+============================ ===== =========== ============ ===========
+Inputs                       Bits  Least at FF Median at FF Least at SS
+============================ ===== =========== ============ ===========
+``win_data``                 3,888 33.7 ps     132.7 ps     83.2 ps
+``org_data``                 1,280 47.2 ps     142.7 ps     91.3 ps
+``rst_n``                    8     45.4 ps     104.6 ps     88.5 ps
+``win_valid``, ``org_valid`` 16    68.6 ps     158.3 ps     141.3 ps
+``bist_*``                   88    58.7 ps     157.9 ps     114.3 ps
+``scan_en`` (shift)          8     137.6 ps    543.7 ps     265.0 ps
+``scan_in`` (shift)          128   5,022 ps    5,189 ps     5,053 ps
+============================ ===== =========== ============ ===========
+
+Bits count the pins of all eight lanes. The figures are the same in every
+mode in which a port is timed, and only three pins, all in ``u_lane_2``, lie
+under 40 ps at FF. The scan inputs come from lockup latches that open on the
+low phase, so in shift they change half a period late, and outside shift the
+top holds those paths false. The slow corner delivers at least 83.2 ps, so
+the fast corner binds.
+
+The lane takes 25 ps of the 33.7 ps and leaves 8.7 ps for its own changes.
+A rebuilt lane moves its budget point against the latency in its views,
+to which the top balances, and its port buffers and input wires move with
+placement. The lane's views do not carry this budget, because their hold
+arcs come from the lane's registers and paths alone, so the top's hold
+repair sees the real requirement at each pin. A top that meets hold against
+the views therefore meets the lane's budget, and where it delivers less than
+25 ps at some pin it pads the spine in front of that pin.
+
+The lane and top rebuilt with this budget (runs ``inhold-lane`` and
+``inhold-top``) moved the budget point by 0.3 ps at FF, and the rebuilt top
+delivered at least 36.3 ps (``win_data[3]`` of ``u_lane_2``) without a hold
+buffer in front of any lane pin. On that bit the flat netlist and the lane's
+views give hold slacks of +30.95 and +31.43 ps at FF. The lane kept 437 hold
+buffers behind its inputs, against 1,038 in release 1.0, because its own
+check still charges the skew between its budget point and its input
+registers, the flip-flops' hold, the hold uncertainty and the flow's hold
+margin. The figures of this section were measured in analysis sessions of
+the layout tool's timer, which are not part of the flow.
 
 Scan outputs in ``func``, ``capture`` and ``bist`` have an outside share of 10%
 (94 ps). Each chain segment ends in a lockup latch that opens on the low phase,
@@ -100,13 +180,13 @@ so the path to ``scan_out`` starts at the falling edge (471 ps) and needs about
 tester compares ``scan_out`` only while shifting, where the share is 40% of
 10 ns.
 
-================== ===================== ========================= =========
+================== ===================== ========================= ===============
 Ports              Modes                 Outside share (min, max)  At 943 ps
-================== ===================== ========================= =========
-every input        all                   0, 40%                    377 ps
-every output       all                   0, 40%                    377 ps
-``scan_out``       func, capture, bist   0, 10%                    94 ps
-================== ===================== ========================= =========
+================== ===================== ========================= ===============
+every input        all                   25 ps, 40%                25 ps, 377 ps
+every output       all                   0, 40%                    0, 377 ps
+``scan_out``       func, capture, bist   0, 10%                    0, 94 ps
+================== ===================== ========================= ===============
 
 Top port budgets
 ----------------

@@ -260,6 +260,15 @@ past the latches, +184.0 ps at the register files' input pins (runs
 ``closure-1`` and ``closure-2``), and +7.7 ps of hold at FF. At every lane's edge the setup
 slack is at least +74.3 ps and the hold slack at least +45.6 ps.
 
+Every lane input has a minimum input delay of 25 ps from the lane's mean
+clock arrival, so the level above must deliver at least that much at FF at
+each lane pin. The launching register's clock-to-output and wire provide it,
+less any skew that the top's tree adds to what the lane's own check charges.
+Release 1.0's top delivered at least 33.7 ps. The lane's timing views leave
+this budget out and carry the lane's real hold requirement at each input,
+so a top that meets hold against the views meets it (Timing constraints,
+section Lane port budgets).
+
 Hand-off files
 --------------
 

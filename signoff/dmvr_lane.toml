@@ -39,9 +39,20 @@ name = ["scan_out*"]
 modes = ["func", "capture", "bist"]
 output_pct = [0.0, 10.0]
 
+# The inputs' minimum of 25 ps is 2.65% of the core period and 0.25% of the
+# shift period
 [[timing.port]]
 name = ["*"]
-input_pct = [0.0, 40.0]
+modes = ["func", "capture", "bist"]
+input_pct = [2.7, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.26, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0

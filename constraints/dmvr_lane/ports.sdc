@@ -14,9 +14,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Budget the inputs
+# The minimum is a fixed 25 ps in every mode, not a share of the period. It
+# stands for the clock-to-output and wire of the top's launching registers at
+# FF, which reached every lane pin of release 1.0 at least 33.7 ps later than
+# a zero delay would.
 set inputs [all_inputs -no_clocks]
+set input_hold_delay 25.0
 set_input_delay {*}$outside -max [expr {0.40 * $clk_period}] $inputs
-set_input_delay {*}$outside -min 0.0 $inputs
+set_input_delay {*}$outside -min $input_hold_delay $inputs
 
 # Budget the outputs
 set scan_outputs [get_ports scan_out*]
