@@ -23,3 +23,5 @@ closure-1,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 x 
 eco-trial-top,dmvr_top,8_final,-0.0,0.0,0.0,12.1,0,0,52187,6.1,6040.1,65.6,423.360 x 652.320,96594a5,ECO stage at both levels with the hold aim raised to +12 ps (scripts of 5fb708f; lane 1816 and top 1217 hold buffers); sign-off's layout and timing checks pass on the top (hold +11.5 ps); not used
 closure-2,dmvr_lane,8_final,36.4,0.0,0.0,5.3,0,0,59013,9.8,9990.8,57.8,158.382 x 138.240,96594a5,make signoff from a clean checkout of 46f0e24 (lane port bench added); ECO found no miss; final DEF equal to lane-7; sign-off PASS; mutants 29 of 30 and 18 of 20
 closure-2,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 x 652.320,96594a5,make signoff from a clean checkout of 46f0e24 (lane port bench added); ECO found no miss; final DEF equal to top-7; sign-off PASS
+inhold-lane,dmvr_lane,8_final,36.9,0.0,0.0,7.0,0,0,58492,8.7,9956.1,57.6,158.382 x 138.240,96594a5,minimum input delay of 25 ps (constraints of 05bf3b0); 437 hold buffers behind the inputs against 1038 in lane-7; sign-off slack +43.1 ps setup and +8.4 ps hold
+inhold-top,dmvr_top,8_final,-0.0,0.0,0.0,8.3,0,0,51219,6.3,6005.4,65.6,423.360 x 652.320,96594a5,routed on the views of inhold-lane (constraints of 05bf3b0); no hold buffer in front of a lane pin; flat timing passes in every mode with +8.3 ps hold at FF
