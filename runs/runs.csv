@@ -26,3 +26,5 @@ closure-2,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 x 
 growth-gate-repeat,dmvr_lane,6_cts,24.8,0.0,0.0,10.0,,,54322,11.6,9746.4,56.6,158.382 x 138.240,96594a5,repeat of growth-gate (serpentine by clock gate) on a copy of the scripts; scan wire 35859 um; -58.6 ps at detailed placement; 914 clock buffers as in the trial
 gate-stitch,dmvr_lane,7_1_groute,33.9,0.0,0.0,10.0,0,,55423,10.7,9822.9,57.0,158.382 x 138.240,96594a5,bands stitched gate by gate nearest flop first with 251 scan branch buffers; CLOCK_MAX_SKEW 25 gave 946 clock buffers; stopped at global route
 lane-8,dmvr_lane,8_final,36.5,0.0,0.0,9.7,0,0,54643,10.6,9731.1,56.6,158.382 x 138.240,96594a5,gate-by-gate stitch with 267 scan branch buffers; CLOCK_MAX_SKEW 32 (545 clock buffers); ECO hold aim 9.5 ps (5 buffers); 521 shift hold buffers; sign-off parts pass: setup +41.7 ps hold +8.2 ps power 55.64 mW; top not rebuilt
+inhold-lane,dmvr_lane,8_final,36.9,0.0,0.0,7.0,0,0,58492,8.7,9956.1,57.6,158.382 x 138.240,96594a5,minimum input delay of 25 ps (constraints of 05bf3b0); 437 hold buffers behind the inputs against 1038 in lane-7; sign-off slack +43.1 ps setup and +8.4 ps hold
+inhold-top,dmvr_top,8_final,-0.0,0.0,0.0,8.3,0,0,51219,6.3,6005.4,65.6,423.360 x 652.320,96594a5,routed on the views of inhold-lane (constraints of 05bf3b0); no hold buffer in front of a lane pin; flat timing passes in every mode with +8.3 ps hold at FF
