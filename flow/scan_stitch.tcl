@@ -332,8 +332,119 @@ if {$::env(SCAN_LANE_MAP) eq ""} {
     lset shares $chain [expr {[lindex $shares $chain] + 1}]
   }
 
-  # Split the top's flops into compact groups of those sizes
-  set groups [split_groups $flops $shares]
+  # Legalize before taking the flops' places. Detailed placement moves some
+  # of the control strip's flops by up to 65 um from their global places,
+  # and an order made on those would not survive it.
+  detailed_placement
+  set placed {}
+  foreach flop $flops {
+    lassign $flop inst x y clock
+    set box [$inst getBBox]
+    lappend placed [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
+  }
+  set flops $placed
+
+  # Give the flops of the other clocks to the first shares, one clock after
+  # another, and the lanes' clock's flops to the rest, each clock's split
+  # into compact groups. The pclk flops lie among clk flops, and a group
+  # that held both would have to be run over twice, once for each clock.
+  set clock_order [concat [lsearch -all -inline -not -exact [lsort [dict keys $clocks]] $lane_clock] $lane_clock]
+  set room $shares
+  set groups [lrepeat $chain_count {}]
+  set chain 0
+  foreach clock $clock_order {
+    set members [lsearch -all -inline -index 3 -exact $flops $clock]
+    if {[llength $members] == 0} {
+      continue
+    }
+    set sizes {}
+    set left [llength $members]
+    for {set next $chain} {$left > 0} {incr next} {
+      set size [expr {min($left, [lindex $room $next])}]
+      lappend sizes $size
+      incr left -$size
+    }
+    foreach part [split_groups $members $sizes] {
+      lset groups $chain [concat [lindex $groups $chain] $part]
+      lset room $chain [expr {[lindex $room $chain] - [llength $part]}]
+      if {[lindex $room $chain] == 0} {
+        incr chain
+      }
+    }
+  }
+
+  # Order one clock's flops of a top share: nearest flop first from the
+  # start point, then reverse stretches of the order (2-opt) while that
+  # shortens it. The order ends at the finish point if one is given.
+  proc order_top_share {members start finish} {
+    lassign $start x y
+    set remaining $members
+    set ordered {}
+    while {[llength $remaining] > 0} {
+      set best 0
+      set best_step -1
+      set index 0
+      foreach member $remaining {
+        set step [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+        if {$best_step < 0 || $step < $best_step} {
+          set best $index
+          set best_step $step
+        }
+        incr index
+      }
+      set member [lindex $remaining $best]
+      set remaining [lreplace $remaining $best $best]
+      lappend ordered $member
+      set x [lindex $member 1]
+      set y [lindex $member 2]
+    }
+
+    # Points 1 to n are the flops, point 0 the start and point n + 1 the
+    # finish, which an open order leaves out
+    set xs [list [lindex $start 0]]
+    set ys [list [lindex $start 1]]
+    foreach member $ordered {
+      lappend xs [lindex $member 1]
+      lappend ys [lindex $member 2]
+    }
+    set count [llength $ordered]
+    set open [expr {[llength $finish] == 0}]
+    if {!$open} {
+      lappend xs [lindex $finish 0]
+      lappend ys [lindex $finish 1]
+    }
+
+    # Reverse points i + 1 to j where the edges (i, i + 1) and (j, j + 1)
+    # are longer than (i, j) and (i + 1, j + 1)
+    set improved 1
+    while {$improved} {
+      set improved 0
+      for {set i 0} {$i < $count - 1} {incr i} {
+        set ax [lindex $xs $i]
+        set ay [lindex $ys $i]
+        for {set j [expr {$i + 2}]} {$j <= $count} {incr j} {
+          set bx [lindex $xs [expr {$i + 1}]]
+          set by [lindex $ys [expr {$i + 1}]]
+          set cx [lindex $xs $j]
+          set cy [lindex $ys $j]
+          set gain [expr {abs($bx - $ax) + abs($by - $ay) - abs($cx - $ax) - abs($cy - $ay)}]
+          if {!$open || $j < $count} {
+            set dx [lindex $xs [expr {$j + 1}]]
+            set dy [lindex $ys [expr {$j + 1}]]
+            set gain [expr {$gain + abs($dx - $cx) + abs($dy - $cy) - abs($dx - $bx) - abs($dy - $by)}]
+          }
+          if {$gain > 0} {
+            set first [expr {$i + 1}]
+            set xs [lreplace $xs $first $j {*}[lreverse [lrange $xs $first $j]]]
+            set ys [lreplace $ys $first $j {*}[lreverse [lrange $ys $first $j]]]
+            set ordered [lreplace $ordered $i [expr {$j - 1}] {*}[lreverse [lrange $ordered $i [expr {$j - 1}]]]]
+            set improved 1
+          }
+        }
+      }
+    }
+    return $ordered
+  }
 
   set gate_master [$db findMaster $::env(SCAN_OUTPUT_GATE)]
   if {$gate_master eq "NULL"} {
@@ -344,32 +455,35 @@ if {$::env(SCAN_LANE_MAP) eq ""} {
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set group [lindex $groups $chain]
 
-    # Run the group along its longer side from the end nearer the scan
-    # inputs, with the lanes' clock last
+    # Order each clock's flops of the group from the scan input, with the
+    # lanes' clock last and ending beside the first lane
     set port [[$block findBTerm scan_in\[$chain\]] getBBox]
-    set by_x [lsort -real -index 1 $group]
-    set by_y [lsort -real -index 2 $group]
-    set width [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
-    set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
-    if {$width >= $height} {
-      set from_high [expr {abs([lindex $by_x end 1] - [$port xMin]) < abs([lindex $by_x 0 1] - [$port xMin])}]
-      set along 1
-    } else {
-      set from_high [expr {abs([lindex $by_y end 2] - [$port yMin]) < abs([lindex $by_y 0 2] - [$port yMin])}]
-      set along 2
-    }
-    set share {}
-    foreach clock [concat [lsearch -all -inline -not -exact [lsort [dict keys $clocks]] $lane_clock] $lane_clock] {
-      set members [lsearch -all -inline -index 3 -exact $group $clock]
-      if {[llength $members] > 0} {
-        lappend share {*}[serpentine $members $along $from_high]
+    set start [list [$port xMin] [$port yMin]]
+    set box [[[lindex $order 0] findITerm scan_in\[$chain\]] getBBox]
+    set lane_entry [list [$box xMin] [$box yMin]]
+    set share_clocks {}
+    foreach clock $clock_order {
+      if {[lsearch -index 3 -exact $group $clock] >= 0} {
+        lappend share_clocks $clock
       }
     }
+    set share {}
+    foreach clock $share_clocks {
+      set members [lsearch -all -inline -index 3 -exact $group $clock]
+      set finish {}
+      if {$clock eq [lindex $share_clocks end]} {
+        set finish $lane_entry
+      }
+      set members [order_top_share $members $start $finish]
+      lappend share {*}$members
+      set start [lrange [lindex $members end] 1 2]
+    }
+    set wire_before $chain_wire
     lassign [stitch $share [[$block findBTerm scan_in\[$chain\]] getNet]] net clock
+    set share_wire [expr {double($chain_wire - $wire_before) / $units}]
 
     # End the top's share in a lockup latch beside the first lane
-    set box [[[lindex $order 0] findITerm scan_in\[$chain\]] getBBox]
-    set net [lockup $net $clock [$box xMin] [$box yMin]]
+    set net [lockup $net $clock {*}$lane_entry]
 
     # Pass the chain's segment of every lane in turn
     foreach lane $order {
@@ -393,7 +507,8 @@ if {$::env(SCAN_LANE_MAP) eq ""} {
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $scan_enable
     [$gate findITerm Y] connect [release_port scan_out\[$chain\]]
-    puts "chain $chain: [llength $share] top flops, then [llength $order] segments of [lindex $segments $chain]"
+    puts [format "chain %d: %d top flops over %.0f um, then %d segments of %d" $chain [llength $share] $share_wire \
+      [llength $order] [lindex $segments $chain]]
   }
 
   # Remove the ties that held the lanes' scan inputs
