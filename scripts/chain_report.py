@@ -279,11 +279,12 @@ def write_top(path, chains, placement, lane_measures, sources, command):
     lines = header("dmvr_top", sources, command)
     lines += [f"# Lengths: {low} to {high} flip-flops a chain, {apart:.3f}% apart, at most {MAX_SPREAD_PCT}% "
               f"({verdict(apart <= MAX_SPREAD_PCT)}).",
-              "# Placement order: the chain's scan wire inside the top's share and inside each lane",
-              f"# segment, at most {MAX_ORDER_RATIO} times a nearest-neighbour order of the same cells from the same",
-              f"# first cell: worst {worst:.2f} ({verdict(worst <= MAX_ORDER_RATIO)}). Hops between partitions are listed apart.",
-              f"# The top's own share reads {min(shares):.2f} to {max(shares):.2f} on its own, where its groups span lanes",
-              "# (see the specification's Scan section).",
+              f"# Placement order: scan wire at most {MAX_ORDER_RATIO} times a nearest-neighbour order of the same cells",
+              "# from the same first cell, in the top's own share of every chain and in the whole chain, where",
+              "# the top's share and each lane segment are measured apart and added up. The top's share reads",
+              f"# {min(shares):.2f} to {max(shares):.2f} ({verdict(max(shares) <= MAX_ORDER_RATIO)}), "
+              f"the whole chain at worst {worst:.2f} ({verdict(worst <= MAX_ORDER_RATIO)}).",
+              "# Hops between partitions are listed apart.",
               "#",
               "# chain  scan_in  scan_out  flops  lockup latches  buffers  scan wire (um)  nearest-neighbour (um)  "
               "ratio  top share ratio  crossings (um)"]
@@ -301,7 +302,7 @@ def write_top(path, chains, placement, lane_measures, sources, command):
             following = runs[number + 1] if number + 1 < len(runs) else None
             lines.append(f"  {number + 1:3d}  {describe(run, following, 'top')}")
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
-    return apart, worst
+    return apart, worst, max((row[5], row[0]["scan_out"]) for row in rows)
 
 
 def main():
@@ -336,8 +337,8 @@ def main():
         print(f"chain_report: wrote {args.out / 'dmvr_lane.txt'}")
         sources = (f"{args.top / 'final.v'} and final.def, with the lane's segments placed from\n"
                    f"# {args.lane / 'final.v'} and final.def")
-        apart, worst = write_top(args.out / "dmvr_top.txt", top, placement, lane_measures,
-                                 sources, COMMAND)
+        apart, worst, (share_worst, share_chain) = write_top(args.out / "dmvr_top.txt", top, placement,
+                                                             lane_measures, sources, COMMAND)
         print(f"chain_report: wrote {args.out / 'dmvr_top.txt'}")
     except (MapError, OSError, KeyError, ValueError, StopIteration) as error:
         print(f"chain_report: FAIL {error!r}")
@@ -345,21 +346,25 @@ def main():
 
     # Judge the lengths and the order. Seen to fail on bad inputs: a copy of
     # the lane's final.def with the places of segment 0's flops shuffled
-    # printed FAIL with 31.20 times a nearest-neighbour order, and a copy of
+    # printed FAIL with 31.20 times a nearest-neighbour order, a copy of
     # the lane's map with two flops of chain 5 swapped printed FAIL at scan
-    # cell 11.
+    # cell 11, and the routed top of release 1.0 printed FAIL on its own
+    # share of chain 5 at 3.04.
     lane_worst = max(measure["wire"] / measure["nearest"] for measure in lane_measures.values())
     failures = []
     if apart > MAX_SPREAD_PCT:
         failures.append(f"chain lengths {apart:.3f}% apart, more than {MAX_SPREAD_PCT}%")
     if max(worst, lane_worst) > MAX_ORDER_RATIO:
         failures.append(f"scan wire {max(worst, lane_worst):.2f} times a nearest-neighbour order, more than {MAX_ORDER_RATIO}")
+    if share_worst > MAX_ORDER_RATIO:
+        failures.append(f"the top's own share of chain {share_chain} {share_worst:.2f} times a nearest-neighbour order, "
+                        f"more than {MAX_ORDER_RATIO}")
     for failure in failures:
         print(f"FAIL chain_report: {failure}")
     if failures:
         return 1
     print(f"PASS chain_report: lengths {apart:.3f}% apart, scan wire at most {max(worst, lane_worst):.2f} times "
-          f"a nearest-neighbour order")
+          f"a nearest-neighbour order, the top's own share at most {share_worst:.2f}")
     return 0
 
 
