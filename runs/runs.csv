@@ -24,4 +24,4 @@ eco-trial-top,dmvr_top,8_final,-0.0,0.0,0.0,12.1,0,0,52187,6.1,6040.1,65.6,423.3
 closure-2,dmvr_lane,8_final,36.4,0.0,0.0,5.3,0,0,59013,9.8,9990.8,57.8,158.382 x 138.240,96594a5,make signoff from a clean checkout of 46f0e24 (lane port bench added); ECO found no miss; final DEF equal to lane-7; sign-off PASS; mutants 29 of 30 and 18 of 20
 closure-2,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 x 652.320,96594a5,make signoff from a clean checkout of 46f0e24 (lane port bench added); ECO found no miss; final DEF equal to top-7; sign-off PASS
 topchain-1,dmvr_top,5_2_detail,-0.0,0.0,0.0,,,,27520,1.6,4305.1,65.0,423.360 x 652.320,96594a5,top shares ordered by nearest flop and 2-opt on legal places with every pclk flop in chain 0 (scripts of b6f6a70); shares 0.78 to 1.12 of a nearest-neighbour order once placed
-topchain-1,dmvr_top,8_final,-0.0,0.0,0.0,9.2,0,0,47218,7.1,5739.9,65.5,423.360 x 652.320,96594a5,same; shares 0.77 to 1.19 routed (1.01 to 3.04 on top-7); 235 shift hold buffers (432 on top-7); ECO found no miss; sign-off placement and routing and parasitics and slack and clocks only
+topchain-1,dmvr_top,8_final,-0.0,0.0,0.0,9.2,0,0,47218,7.1,5739.9,65.5,423.360 x 652.320,96594a5,same; shares 0.77 to 1.19 routed (1.01 to 3.04 on top-7); 235 shift hold buffers (432 on top-7); ECO found no miss; sign-off placement and parasitics and slack pass (hold +4.1 ps at FF); clocks and routing not finished

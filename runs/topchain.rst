@@ -144,22 +144,29 @@ Sign-off
 ERROR, because the kernel killed two of its sessions (the timing of shift at
 TT and one routing tile) when the machine ran out of memory under other
 runs, and the session of bist at SS had written its path reports but not
-finished. The ten sessions that finished give the figures below, which no
-verdict of sign-off confirms. A second run of routing, parasitics, slack
-and clocks (``build/so_top2``) was started on the same layout.
+finished. A second run of routing, parasitics, slack and clocks on the same
+layout (``build/so_top2``) passed parasitics, 3 of 3 items, and slack, 84 of
+84 items, in every mode at SS, TT and FF. It was stopped after 52 minutes,
+before its clocks and routing checks had ended, so neither check has a
+verdict on this layout. The figures below come from its reports.
+
+::
+
+    PASS  parasitics   3 of 3 items passed, 3113 s
+    PASS  slack        84 of 84 items passed, 3114 s
 
 ====================== ============================ ============================
-Figure                 ``top-7`` (release 1.0)      ``topchain-1`` (``so_top``)
+Figure                 ``top-7`` (release 1.0)      ``topchain-1`` (``so_top2``)
 ====================== ============================ ============================
 setup at SS            0 ps at a borrowing latch    0 ps at a borrowing latch,
                        in func, capture and bist    then +238.2 ps
-hold at FF             +7.9 ps, every mode          +4.1 ps in func, capture,
-                                                    bist and shift
+hold at FF             +7.9 ps, every mode          +4.1 ps, every mode
+hold at TT             +16.4 ps                     +16.1 ps
 hold at SS             +25.4 ps                     +26.1 ps
 setup in shift at SS   +739.6 ps                    +759.5 ps
 ====================== ============================ ============================
 
-The hold at FF misses the aim of +7.5 ps on one scan hop, from
+Slack passes, but the hold at FF misses the aim of +7.5 ps on one scan hop, from
 ``u_bist_ctrl.pair_bist_op[4]`` to the scan input of
 ``u_bist_ctrl.pair_bist_op[6]`` through one hold buffer. The capturing
 clock path in sign-off's report (``build/so_top/timing/func/FF/hold.rpt``)::
@@ -189,7 +196,9 @@ which this run did not change.
 What was not run
 ----------------
 
-No whole sign-off run and no ``make signoff`` ran on this layout. DRC, LVS,
-power, IR, electrical, crossings and the constraint checks were not run,
-nor were the BIST, reset and flat timing checks. The lane was not rebuilt
+No whole sign-off run and no ``make signoff`` ran on this layout. Sign-off's
+clocks and routing checks have no verdict on it (above). DRC, LVS, power,
+IR, electrical, crossings and the constraint checks were not run, nor were
+the BIST, reset, clock slew and flat timing checks. The hold miss at FF is
+open. The lane was not rebuilt
 with other scripts, and its stitching is unchanged.
