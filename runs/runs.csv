@@ -28,3 +28,5 @@ gate-stitch,dmvr_lane,7_1_groute,33.9,0.0,0.0,10.0,0,,55423,10.7,9822.9,57.0,158
 lane-8,dmvr_lane,8_final,36.5,0.0,0.0,9.7,0,0,54643,10.6,9731.1,56.6,158.382 x 138.240,96594a5,gate-by-gate stitch with 267 scan branch buffers; CLOCK_MAX_SKEW 32 (545 clock buffers); ECO hold aim 9.5 ps (5 buffers); 521 shift hold buffers; sign-off parts pass: setup +41.7 ps hold +8.2 ps power 55.64 mW; top not rebuilt
 inhold-lane,dmvr_lane,8_final,36.9,0.0,0.0,7.0,0,0,58492,8.7,9956.1,57.6,158.382 x 138.240,96594a5,minimum input delay of 25 ps (constraints of 05bf3b0); 437 hold buffers behind the inputs against 1038 in lane-7; sign-off slack +43.1 ps setup and +8.4 ps hold
 inhold-top,dmvr_top,8_final,-0.0,0.0,0.0,8.3,0,0,51219,6.3,6005.4,65.6,423.360 x 652.320,96594a5,routed on the views of inhold-lane (constraints of 05bf3b0); no hold buffer in front of a lane pin; flat timing passes in every mode with +8.3 ps hold at FF
+topchain-1,dmvr_top,5_2_detail,-0.0,0.0,0.0,,,,27520,1.6,4305.1,65.0,423.360 x 652.320,96594a5,top shares ordered by nearest flop and 2-opt on legal places with every pclk flop in chain 0 (scripts of b6f6a70); shares 0.78 to 1.12 of a nearest-neighbour order once placed
+topchain-1,dmvr_top,8_final,-0.0,0.0,0.0,9.2,0,0,47218,7.1,5739.9,65.5,423.360 x 652.320,96594a5,same; shares 0.77 to 1.19 routed (1.01 to 3.04 on top-7); 235 shift hold buffers (432 on top-7); ECO found no miss; sign-off placement and parasitics and slack pass (hold +4.1 ps at FF); clocks and routing not finished
