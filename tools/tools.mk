@@ -8,6 +8,11 @@ RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 LAYOUT_TOOL := laypnr
 RUN_LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 
+# The layout tool's own settings of a level, which detailed placement
+# sources before its repair
+LAYOUT_SETTINGS = $(wildcard tools/layout_$(LEVEL).tcl)
+export LAYOUT_SETTINGS
+
 # Equivalence of the last placed netlist with the RTL
 RUN_EQUIVALENCE = tools/equivalence.sh
 
