@@ -257,10 +257,11 @@ routed-images: $(OUT)/final.def
 	  openroad -exit -no_splash $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/routed_image.log
 	pngquant --force --output $(ROUTED_IMAGE) 8 $(OUT)/routed.png
 
-# Count the cells that the clock tree, repair and fill add after detailed
-# placement, by kind and mode. The stage databases are read as they are and
-# never rebuilt, so a missing one fails the count.
-ADDED_STAGES := 5_2_detail 6_cts 7_1_groute 7_2_route 7_3_eco 8_final
+# Count the cells that the stages after the first of ADDED_STAGES add, by
+# kind, mode and place. The lane counts from detailed placement, and a
+# level's settings may start earlier. The stage databases are read as they
+# are and never rebuilt, so a missing one fails the count.
+ADDED_STAGES ?= 5_2_detail 6_cts 7_1_groute 7_2_route 7_3_eco 8_final
 
 .PHONY: added-cells
 added-cells: | $(REPORTS) $(LOGS)

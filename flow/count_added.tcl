@@ -36,6 +36,88 @@ proc occupied {master} {
   expr {![$master isBlock] && [$master getType] ne "CORE_SPACER"}
 }
 
+# Hardened partitions, whose pins make the lane boundary
+set partitions {dmvr_lane}
+
+# Find the parts of the floorplan by query: the lanes' columns and rows
+# from their boxes, the control strip from its region. A level without
+# lanes has no places.
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $partitions} {
+    set box [$inst getBBox]
+    lappend lane_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set columns [lsort -unique -integer -index 0 [lmap box $lane_boxes {list [lindex $box 0] [lindex $box 2]}]]
+set lane_rows [lsort -unique -integer -index 0 [lmap box $lane_boxes {list [lindex $box 1] [lindex $box 3]}]]
+set places {}
+if {[llength $lane_boxes] > 0} {
+  if {[llength $columns] != 2 || [llength $lane_rows] < 2} {
+    error "expected two columns of lanes, found [llength $columns] columns and [llength $lane_rows] rows"
+  }
+  set strip [$block findRegion control_strip]
+  if {$strip eq "NULL"} {
+    error "no control_strip region in [file tail $database]"
+  }
+  set strip_top 0
+  foreach box [$strip getBoundaries] {
+    set strip_top [expr {max($strip_top, [$box yMax])}]
+  }
+
+  # Take the widest gap between lane rows as the horizontal spine
+  set gaps {}
+  foreach lower [lrange $lane_rows 0 end-1] upper [lrange $lane_rows 1 end] {
+    lappend gaps [list [lindex $lower 1] [lindex $upper 0]]
+  }
+  set widest 0
+  set spine_gap 0
+  for {set index 0} {$index < [llength $gaps]} {incr index} {
+    lassign [lindex $gaps $index] bottom top
+    if {$top - $bottom > $widest} {
+      set widest [expr {$top - $bottom}]
+      set spine_gap $index
+    }
+  }
+  set places {"west spine" "central spine" "east spine" "horizontal spine" "channel" "control strip" "north margin" "over a lane"}
+  puts [format "count_added: lane columns at x %s um, rows at y %s um, control strip below %.3f um, horizontal spine %.3f um wide" \
+    [join [lmap column $columns {format %.3f-%.3f {*}[lmap value $column {expr {double($value) / $units}}]}] ", "] \
+    [join [lmap row $lane_rows {format %.3f-%.3f {*}[lmap value $row {expr {double($value) / $units}}]}] ", "] \
+    [expr {double($strip_top) / $units}] [expr {double($widest) / $units}]]
+}
+
+# place_of INST: the part of the floorplan that holds the cell's centre.
+# The vertical spines run the full height above the control strip, so
+# their crossings with the horizontal spine count as theirs.
+proc place_of {inst} {
+  if {[llength $::places] == 0} {
+    return -
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [lindex $::columns 0] west_left west_right
+  lassign [lindex $::columns 1] east_left east_right
+  if {$y < $::strip_top} {
+    return "control strip"
+  } elseif {$x < $west_left} {
+    return "west spine"
+  } elseif {$x > $east_right} {
+    return "east spine"
+  } elseif {$x > $west_right && $x < $east_left} {
+    return "central spine"
+  } elseif {$y >= [lindex $::lane_rows end 1]} {
+    return "north margin"
+  }
+  for {set index 0} {$index < [llength $::gaps]} {incr index} {
+    lassign [lindex $::gaps $index] bottom top
+    if {$y >= $bottom && $y < $top} {
+      return [expr {$index == $::spine_gap ? "horizontal spine" : "channel"}]
+    }
+  }
+  return "over a lane"
+}
+
 # List this stage's cells
 set out [open $list_dir/$stage.txt w]
 puts $out "database $database [file mtime $database] [file size $database]"
@@ -76,14 +158,18 @@ proc kind_of {name master} {
   set leaf [lindex [split $name /] end]
   if {[string match FILLER* $master]} {
     return fill
+  } elseif {[string match TIE* $master]} {
+    return "tie cell"
   }
   foreach {pattern kind} {
+    spine_repeater* "spine repeater"
     clkbuf* "clock buffer"
     clkload* "clock dummy load"
     hold* "hold buffer"
     rebuffer* "setup rebuffer"
     split* "setup load split"
     clone* "setup clone"
+    remap* "setup remap"
     load_slew* "slew and load buffer"
     max_cap* "slew and load buffer"
     max_length* "slew and load buffer"
@@ -92,6 +178,7 @@ proc kind_of {name master} {
     output* "port buffer"
     port_buffer* "port buffer"
     scan_lockup* "scan lockup latch"
+    scan_out_gate* "scan output gate"
   } {
     if {[string match $pattern $leaf]} {
       return $kind
@@ -127,7 +214,15 @@ proc sink_kinds {net depth} {
     set pin [[$iterm getMTerm] getName]
     set full "[$inst getName]/$pin"
     if {[$master isBlock]} {
-      lappend kinds [list "macro pin" $full]
+      if {[$master getName] ni $::partitions} {
+        lappend kinds [list "macro pin" $full]
+      } elseif {[string match scan_in* $pin]} {
+        lappend kinds [list "lane scan input" $full]
+      } elseif {$pin eq $::env(SCAN_ENABLE)} {
+        lappend kinds [list "lane scan enable" $full]
+      } else {
+        lappend kinds [list "lane input" $full]
+      }
     } elseif {[buffer_like $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -163,7 +258,7 @@ proc hold_mode {inst} {
     dict set ::hold_pins($kind) $pin 1
   }
   foreach kind [lsort -unique [lmap pair $kinds {lindex $pair 0}]] {
-    if {$kind in {"scan input" "scan enable" "scan output"}} {
+    if {$kind in {"scan input" "scan enable" "scan output" "lane scan input" "lane scan enable"}} {
       incr scan
     } else {
       incr other
@@ -181,10 +276,136 @@ proc hold_mode {inst} {
   return "func and shift"
 }
 
+# source_of INST: what drives the cell's input, traced back through
+# buffers and inverters, as a port's bus, a lane's output bus or the unit
+# that holds the driving cell
+proc source_of {inst depth} {
+  if {$depth > 64} {
+    error "buffer chain deeper than 64 ahead of [$inst getName]"
+  }
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      break
+    }
+  }
+  if {$net eq "NULL"} {
+    return "no input"
+  }
+  foreach bterm [$net getBTerms] {
+    return "port [regsub {\[.*} [$bterm getName] {}]"
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [$driver getMaster]
+    if {[$master isBlock]} {
+      return "lane [regsub {\[.*} [[$iterm getMTerm] getName] {}]"
+    } elseif {[buffer_like $master]} {
+      return [source_of $driver [expr {$depth + 1}]]
+    }
+    set unit [lindex [split [$driver getName] .] 0]
+    return [expr {[string match u_* $unit] ? $unit : "glue logic"}]
+  }
+  return "undriven"
+}
+
+# sequential MASTER: whether the cell ends a timing path
+proc sequential {master} {
+  regexp {^(DFF|SDF|DLL|DHL|ICG)} [$master getName]
+}
+
+# from_lane NET DEPTH: whether the net's fan-in, through logic up to the
+# first registers, starts at a lane's output pin
+proc from_lane {net depth} {
+  if {$depth > 16} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set cell [$iterm getInst]
+    if {[[$cell getMaster] isBlock]} {
+      return [expr {[[$cell getMaster] getName] in $::partitions}]
+    } elseif {[sequential [$cell getMaster]]} {
+      return 0
+    }
+    foreach input [$cell getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [from_lane [$input getNet] [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# to_lane NET DEPTH: whether the net's fan-out, through logic up to the
+# first registers, ends at a lane's input pin
+proc to_lane {net depth} {
+  if {$depth > 16} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set cell [$iterm getInst]
+    if {[[$cell getMaster] isBlock]} {
+      if {[[$cell getMaster] getName] in $::partitions} {
+        return 1
+      }
+      continue
+    } elseif {[sequential [$cell getMaster]]} {
+      continue
+    }
+    foreach output [$cell getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [to_lane [$output getNet] [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# boundary_of INST: whether a hold buffer pads a path into a lane's input
+# pins, out of a lane's output pins, or neither, through any logic between
+# the buffer and the registers
+proc boundary_of {inst} {
+  set into 0
+  set from 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && [to_lane [$iterm getNet] 0]} {
+      set into 1
+    } elseif {[$iterm isInputSignal] && [from_lane [$iterm getNet] 0]} {
+      set from 1
+    }
+  }
+  if {$into && $from} {
+    return "lane to lane"
+  } elseif {$into} {
+    return "into a lane"
+  } elseif {$from} {
+    return "out of a lane"
+  }
+  return "inside the top"
+}
+
 # Sort the added cells by kind, stage and mode
 set final_stage [lindex $stages end]
 set others {}
 set rows [dict create]
+set place_rows [dict create]
+set master_rows [dict create]
+set source_rows [dict create]
+set boundary_rows [dict create]
+set hold_paths [dict create]
 set area [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -198,13 +419,36 @@ foreach inst [$block getInsts] {
     set mode [hold_mode $inst]
   } elseif {$kind eq "clock buffer" || $kind eq "clock dummy load" || $kind eq "fill"} {
     set mode all
-  } elseif {[string match setup* $kind] || $kind eq "slew and load buffer"} {
+  } elseif {[string match setup* $kind] || $kind eq "slew and load buffer" || $kind eq "spine repeater"} {
     set mode func
   } elseif {$kind eq "other"} {
     lappend others "$name ([$master getName])"
   }
   set key [list $kind $mode [dict get $first_stage $name]]
   dict incr rows $key
+  if {$kind ne "fill"} {
+    dict incr place_rows [list $kind $mode [place_of $inst]]
+    dict incr master_rows [list $kind [$master getName]]
+    if {$kind ni {"clock buffer" "clock dummy load" "scan lockup latch"}} {
+      dict incr source_rows [list $kind [source_of $inst 0]]
+    }
+    if {$kind eq "hold buffer"} {
+      dict incr boundary_rows [list $mode [boundary_of $inst]]
+      set reached {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach pair [sink_kinds [$iterm getNet] 0] {
+            lassign $pair sink pin
+            if {$sink eq "register data"} {
+              set sink [regsub {\\?\[.*} [lindex [split $pin /] 0] {}]
+            }
+            lappend reached $sink
+          }
+        }
+      }
+      dict incr hold_paths [list [source_of $inst 0] [join [lsort -unique $reached] ", "]]
+    }
+  }
   if {![dict exists $area $key]} {
     dict set area $key 0.0
   }
@@ -298,6 +542,49 @@ foreach key [dict keys $rows] {
 }
 foreach key [lsort [dict keys $by_kind]] {
   puts $out [format "%-22s %-15s %7d %9.1f" {*}$key [dict get $by_kind $key] [dict get $by_kind_area $key]]
+}
+if {[llength $places] > 0} {
+  puts $out ""
+  puts $out "Added cells by kind, mode and place"
+  set short {west central east horiz channel strip north lane}
+  puts $out [format "%-22s %-15s %s" kind mode [join [lmap name $short {format %7s $name}] " "]]
+  set kinds [lsort -unique [lmap key [dict keys $place_rows] {lrange $key 0 1}]]
+  foreach pair $kinds {
+    set counts {}
+    foreach place $places {
+      set key [list {*}$pair $place]
+      lappend counts [format %7d [expr {[dict exists $place_rows $key] ? [dict get $place_rows $key] : 0}]]
+    }
+    puts $out [format "%-22s %-15s %s" {*}$pair [join $counts " "]]
+  }
+  set unplaced [lsearch -all -inline -index 2 [dict keys $place_rows] -]
+  if {[llength $unplaced] > 0} {
+    error "added cells without a place: $unplaced"
+  }
+}
+puts $out ""
+puts $out "Hold buffers by mode and lane boundary"
+puts $out [format "%-15s %-15s %7s" mode boundary buffers]
+foreach key [lsort [dict keys $boundary_rows]] {
+  puts $out [format "%-15s %-15s %7d" {*}$key [dict get $boundary_rows $key]]
+}
+puts $out ""
+puts $out "Hold buffers by what drives them and what they reach"
+puts $out [format "%-34s %-40s %7s" "driven from" "reaches (registers by name)" buffers]
+foreach key [lsort [dict keys $hold_paths]] {
+  puts $out [format "%-34s %-40s %7d" {*}$key [dict get $hold_paths $key]]
+}
+puts $out ""
+puts $out "Added buffers by kind and what drives them"
+puts $out [format "%-22s %-34s %7s" kind "driven from" cells]
+foreach key [lsort [dict keys $source_rows]] {
+  puts $out [format "%-22s %-34s %7d" {*}$key [dict get $source_rows $key]]
+}
+puts $out ""
+puts $out "Added cells by kind and master"
+puts $out [format "%-22s %-24s %7s" kind master cells]
+foreach key [lsort [dict keys $master_rows]] {
+  puts $out [format "%-22s %-24s %7d" {*}$key [dict get $master_rows $key]]
 }
 puts $out ""
 puts $out "Pins that the hold buffers reach"

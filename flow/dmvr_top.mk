@@ -71,6 +71,11 @@ CLOCK_TRUNK_LAYERS := M6-M7
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
 
+# Cells added after synthesis are counted from the scan swap on, so that
+# the buffers of timing-driven global placement, the scan stitching and the
+# port buffers count too
+ADDED_STAGES := 4_scan 5_1_global 5_1_stitch 5_2_detail 6_cts 7_1_groute 7_2_route 7_3_eco 8_final
+
 # Picture width in pixels, enough for single cells to show
 IMAGE_WIDTH := 1400
 
