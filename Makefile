@@ -100,7 +100,7 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.stamp | $(REPORTS) $(LOGS)
 define stage
 $(OUT)/$(1).stamp: $(3) $(MACRO_LEF_FILES) $(MACRO_LIB_FILES) FORCE | $(OUT)
 	@$(STAMP) $$@ $(3) $(SDC_FILES) $(MACRO_LEF_FILES) $(MACRO_LIB_FILES) $(FLOW_DIR)/open.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/report_timing.tcl \
-	  $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/$(2) \
+	  $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/$(2) $(LAYOUT_SETTINGS) \
 	  $(wildcard $(FLOW_DIR)/$(LEVEL)/*.tcl) --settings '$(call settings,$(4))'
 
 $(OUT)/$(1).odb: $(OUT)/$(1).stamp | $(REPORTS) $(LOGS)

@@ -38,6 +38,13 @@ foreach port [get_ports *] {
   }
 }
 
+# Apply the level's own settings of the layout tool, which the database
+# keeps for the later stages. They start here, after the chains are
+# stitched, so that placement and stitching stay as they were.
+if {$::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
 # Repair slew, load and fan-out, then legalize
 estimate_parasitics -placement
 repair_design
