@@ -38,6 +38,12 @@ foreach port [get_ports *] {
   }
 }
 
+# Repeat the level's spines as planned, where it has them
+set spine_script $::env(FLOW_DIR)/$::env(DESIGN)/spine_buffers.tcl
+if {[file exists $spine_script]} {
+  source $spine_script
+}
+
 # Apply the level's own settings of the layout tool, which the database
 # keeps for the later stages. They start here, after the chains are
 # stitched, so that placement and stitching stay as they were.

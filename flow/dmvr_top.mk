@@ -62,6 +62,12 @@ EQUIVALENCE_CLOCKS := clk pclk tck
 # Placement
 PLACE_DENSITY := 0.5
 
+# Spine repeaters, placed along the spine nets before repair
+SPINE_REPEATER := BUFx12_ASAP7_75t_L
+SPINE_PITCH := 150
+LEVEL_PLACE_SETTINGS := SPINE_REPEATER SPINE_PITCH
+export SPINE_REPEATER SPINE_PITCH
+
 # Clock tree and repair, in ps, as in the lane. The tree builder balances
 # the top's registers against the lanes' clock-pin latencies from their
 # timing views. The trunks may cross the lanes on M7.
