@@ -212,7 +212,10 @@ $(OUT)/trial/$(DESIGN).lib: $(OUT)/5_2_detail.odb $(FLOW_DIR)/abstract.tcl
 # brings up to date first: the trial view for synthesis, and the routed
 # abstract, timing views and GDS for the layout
 ifneq ($(LEVEL),dmvr_lane)
-LANE_MAKE := $(MAKE) LEVEL=dmvr_lane OUT=$(LANE_VIEWS) SDC_FUNC=constraints/dmvr_lane/func.sdc
+# The lane keeps its own ECO aims, unless a trial gives them on the command line
+LANE_ECO_HOLD_MARGIN := $(if $(filter command line,$(origin ECO_HOLD_MARGIN)),$(ECO_HOLD_MARGIN),0)
+LANE_MAKE := $(MAKE) LEVEL=dmvr_lane OUT=$(LANE_VIEWS) SDC_FUNC=constraints/dmvr_lane/func.sdc \
+  ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN)
 $(LANE_VIEWS)/trial/dmvr_lane.lib: FORCE
 	$(LANE_MAKE) abstract
 $(LANE_VIEWS)/dmvr_lane.lef $(LANE_VIEWS)/dmvr_lane_slow.lib $(LANE_VIEWS)/dmvr_lane_typical.lib \

@@ -77,6 +77,11 @@ CLOCK_TRUNK_LAYERS := M6-M7
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
 
+# Detailed routing takes up to 4.3 ps of hold from the scan hops into the
+# branch registers, whose clocks part high in the tree, so the ECO stage
+# pads every mode to 9 ps, over the 7.5 ps that the top must keep at FF
+ECO_HOLD_MARGIN := 9
+
 # Cells added after synthesis are counted from the scan swap on, so that
 # the buffers of timing-driven global placement, the scan stitching and the
 # port buffers count too
