@@ -78,7 +78,8 @@ meet their part meet the whole path.
 
 The outside share is sized for the top's part of the path. Each branch
 register of the input spine feeds one pair of lanes, over up to 250 um as the
-plan places spine stages. With repeaters of BUFx12 size every 100 um, the SS tables and the
+plan places spine stages. With BUFx12 repeaters every 150 um, the pitch that
+the specification derives (section Spine repeaters), the SS tables and the
 platform's wire estimate (32 ohm/um, 0.17 fF/um) give about 60 ps per 100 um,
 so the register's clock-to-output, the wire and 25 ps of skew between the top's
 and the lane's registers come to about 230 ps, against 377 ps. The result

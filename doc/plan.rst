@@ -689,6 +689,67 @@ of the two west pairs east of it (46%), and the 24 um east spine carries the
 210 result bits of one east pair (24%). These are estimates from the RTL's bus
 widths, before any routing.
 
+Spine repeaters
+~~~~~~~~~~~~~~~
+
+Every spine net is a one-way run from a register, or from a lane's output
+pin, to loads up to 360 um away. The repeater and its pitch are derived from
+the platform's wire figures, which the flow reads for its estimates (the
+extraction rules give the same resistance within 12%), and from the slow
+corner's Liberty.
+
+========== ============= ============= ==============
+Layer      ohm/um        fF/um         Best pitch
+========== ============= ============= ==============
+M4         20.3          0.189         133 um
+M5         19.3          0.172         143 um
+M6         11.9          0.176         179 um
+M7         12.5          0.147         192 um
+========== ============= ============= ==============
+
+``BUFx12_ASAP7_75t_L`` at SS has a drive resistance of 456 ohm (the slope of
+its delay table from 5.8 to 23 fF at 20 ps input slew), an intrinsic delay of
+25.1 ps and an input of 1.16 fF. A segment of length L then takes
+t0 + R (cL + Cin) + rL (0.38 cL + 0.69 Cin), and the delay per um is least
+at L = sqrt((t0 + R Cin) / (0.38 rc)), the last column above. At a pitch of
+150 um the delay per um is within 1% of the best on M4 and M5 (0.49 and
+0.45 ps/um) and within 3% on M6 and M7 (0.38 and 0.35 ps/um), so one pitch
+serves every layer from M4 up. M2 and M3 have about twice the resistance.
+The flow does not hold the spine nets to M4 and above, so the router
+chooses their layers. A BUFx4 would take 0.63 ps/um on M4, and a BUFx16f
+gains less than 10% for twice the input load.
+
+The registers, the inverters that synthesis puts behind their QN outputs and
+the lanes' own port buffers (BUFx2) are too weak for such a run, so a spine
+net that runs further than half a pitch starts with a repeater beside its
+driver. It gets another repeater one pitch further on while more than 1.25
+pitches remain, and loads whose ways meet there share it. Ways run along the
+vertical spine of their driver and, to another spine, along the horizontal
+spine. With the branch registers and pair registers in the spine beside the
+channel between their two lanes, the floorplan gives these counts.
+
+================================ =============================== ========= ========== =========
+Run                              Way                             Per bit   Bits       Repeaters
+================================ =============================== ========= ========== =========
+input register to the branches   164 um to a west pair, 354 um   4         672        2,688
+                                 to an east pair
+branch register into its lanes   up to 136 um                    1         4 x 672    2,688
+lane pin to its pair register    13 to 141 um                    0 or 1    8 x 210    984
+pair register to the east edge   359 um from a west pair, 168    3 or 1    4 x 210    1,680
+                                 um from an east pair
+all spines                                                                            8,040
+================================ =============================== ========= ========== =========
+
+``flow/dmvr_top/spine_buffers.tcl`` places these repeaters in detailed
+placement, before repair, on the nets that it finds from the data flow. It
+first takes out the buffers that timing-driven global placement put on those
+nets. The placer sets the branch and pair registers nearer the horizontal
+spine than the channels, which shortens the first and last runs and
+lengthens the far lane's branch, so the placed top of run ``topbuf-3`` has
+6,043 repeaters. Repair then resizes them and adds its own buffers where the
+routed estimate leaves too little margin to the slew limits, as
+``runs/top_growth.rst`` and ``runs/spine_buffers.rst`` record.
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 
