@@ -69,19 +69,15 @@ Causes
 ------
 
 The slew and load buffers of global routing (15,552) are repair's cures
-against crosstalk. Its log at ``7_1_groute`` reads::
-
-    [INFO RSZ-9972] Found 12908 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 15657 buffers in 14302 nets.
-    [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over 71.263. ...
-
-Neither the specification nor sign-off limits crosstalk, and the flow does
-not time it. With the cures turned off from detailed placement on (run
+against crosstalk. The stage's log finds 12,908 nets into or over the lanes
+that it wants to switch faster, and inserts 15,657 buffers in 14,302 nets
+(``tools/README.rst`` quotes the lines). Neither the specification nor
+sign-off limits crosstalk, and the flow does not time it. With the cures turned off from detailed placement on (run
 ``topbuf-1``), the same stage inserted 1,687 buffers.
 
 The 9,033 rebuffers come from the repair inside timing-driven global
-placement, which grew the cell area by 43% (``GPL-0107 ... delta area:
-956.273 um^2 (+43.12%)``) for slew, load and fan-out. They sit on the spine
+placement, which grew the cell area by 956 um2 (43%) for slew, load and
+fan-out. They sit on the spine
 nets: 3,048 behind the west-edge registers (``u_input_port``), 3,156 behind
 the branch registers (``u_input_spine``), 1,219 behind the pair registers
 (``u_result_merge``) and 848 behind the lanes' result pins. 8,019 of them
