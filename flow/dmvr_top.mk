@@ -77,6 +77,12 @@ CLOCK_TRUNK_LAYERS := M6-M7
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
 
+# Repair on the global routes keeps 15% of every slew limit in hand,
+# because repair sizes most spine repeaters down to BUFx2 and the extracted
+# wires of run topbuf-3 then put nine pins up to 28 ps over 320 ps at SS
+ROUTE_SLEW_MARGIN := 15
+LEVEL_ROUTE_SETTINGS := ROUTE_SLEW_MARGIN
+
 # Detailed routing takes up to 4.3 ps of hold from the scan hops into the
 # branch registers, whose clocks part high in the tree, so the ECO stage
 # pads every mode to 9 ps, over the 7.5 ps that the top must keep at FF
