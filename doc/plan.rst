@@ -747,8 +747,10 @@ nets. The placer sets the branch and pair registers nearer the horizontal
 spine than the channels, which shortens the first and last runs and
 lengthens the far lane's branch, so the placed top of run ``topbuf-3`` has
 6,043 repeaters. Repair then resizes them and adds its own buffers where the
-routed estimate leaves too little margin to the slew limits, as
-``runs/top_growth.rst`` and ``runs/spine_buffers.rst`` record.
+routed estimate leaves too little margin to the slew limits. At the top it
+keeps 15% of every slew limit in hand on the global routes, because the
+repeaters that it sized down to BUFx2 otherwise left extracted slews over
+the limit (``runs/top_growth.rst``, ``runs/spine_buffers.rst``).
 
 Pins and layers
 ~~~~~~~~~~~~~~~

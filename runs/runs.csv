@@ -23,3 +23,11 @@ closure-1,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 x 
 eco-trial-top,dmvr_top,8_final,-0.0,0.0,0.0,12.1,0,0,52187,6.1,6040.1,65.6,423.360 x 652.320,96594a5,ECO stage at both levels with the hold aim raised to +12 ps (scripts of 5fb708f; lane 1816 and top 1217 hold buffers); sign-off's layout and timing checks pass on the top (hold +11.5 ps); not used
 closure-2,dmvr_lane,8_final,36.4,0.0,0.0,5.3,0,0,59013,9.8,9990.8,57.8,158.382 x 138.240,96594a5,make signoff from a clean checkout of 46f0e24 (lane port bench added); ECO found no miss; final DEF equal to lane-7; sign-off PASS; mutants 29 of 30 and 18 of 20
 closure-2,dmvr_top,8_final,-0.0,0.0,0.0,8.4,0,0,50200,6.4,5953.3,65.6,423.360 x 652.320,96594a5,make signoff from a clean checkout of 46f0e24 (lane port bench added); ECO found no miss; final DEF equal to top-7; sign-off PASS
+topbuf-1,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.0,0,,34046,4.5,4836.5,65.2,423.360 x 652.320,96594a5,repair's crosstalk cures off from detailed placement on; global routing inserted 1687 buffers instead of 15657
+topbuf-1,dmvr_top,8_final,-0.0,0.0,0.0,9.7,0,0,34046,4.5,4836.5,65.2,423.360 x 652.320,96594a5,routed in 60 s; sign-off parts stopped after placement passed; not used
+topbuf-2,dmvr_top,5_2_detail,-92.6,-92.6,-168.8,,,,22599,14.6,3847.9,64.8,423.360 x 652.320,96594a5,first spine repeaters (844; none beside the drivers); repair added 6453 buffers; dropped
+topbuf-3,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.0,0,,31726,4.4,4700.5,65.1,423.360 x 652.320,96594a5,spine repeaters of flow/dmvr_top/spine_buffers.tcl (6043 placed; 6016 kept) with the crosstalk cures off
+topbuf-3f,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.2,0,,34669,,6499.8,65.8,423.360 x 652.320,96594a5,topbuf-3 with the repeaters held at size; setup repair added 5387 rebuffers at the clock tree; dropped
+topbuf-3,dmvr_top,8_final,-0.0,0.0,0.0,13.4,0,0,32649,4.3,4754.8,65.1,423.360 x 652.320,96594a5,ECO hold aim 9 ps (923 hold buffers); sign-off timing in 11 of 12 sessions: hold +13.3 ps FF and +89.4 ps past the latches at SS; 7 pins over the 320 ps slew limit at SS; routing and capture SS lost to memory
+topbuf-4,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.0,0,,28909,4.5,4696.3,65.1,423.360 x 652.320,96594a5,topbuf-3 with 15% slew margin in repair on the global routes
+topbuf-4,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,29914,4.4,4755.6,65.1,423.360 x 652.320,96594a5,ECO added 1005 hold buffers; flow extraction has 3 pins up to 3.9 ps over 320 ps at SS; no sign-off run

@@ -123,33 +123,35 @@ What followed
 -------------
 
 The crosstalk cures are turned off for the top from detailed placement on,
-by the layout tool's own setting in ``tools/``, and the spine nets are
-repeated as planned before repair (``runs/spine_buffers.rst``). The top of
-run ``topbuf-3``, counted in ``build/dmvr_top`` with the same command, then
-has these added cells.
+by the layout tool's own setting in ``tools/``, the spine nets are repeated
+as planned before repair, and repair on the global routes keeps 15% of the
+slew limits in hand (``runs/spine_buffers.rst``). The tops of runs
+``topbuf-3`` and ``topbuf-4``, counted with the same command in
+``build/dmvr_top``, then have these added cells.
 
-===================== ======= ============== ==============
-Kind                  Mode    ``top-7``      ``topbuf-3``
-===================== ======= ============== ==============
-spine repeater        func    0              6,016
-slew and load buffer  func    19,674         5,801
-setup rebuffer        func    9,040          873
-setup remap           func    0              102
-hold buffer           func    6,325          4,433
-hold buffer           shift   433            783
-port buffer                   971            971
-clock buffer                  254            261
-all added                     36,746         19,289
-routed cells                  50,200         32,649
-===================== ======= ============== ==============
+===================== ======= ============== ============== ==============
+Kind                  Mode    ``top-7``      ``topbuf-3``   ``topbuf-4``
+===================== ======= ============== ============== ==============
+spine repeater        func    0              6,016          6,016
+slew and load buffer  func    19,674         5,801          2,993
+setup rebuffer        func    9,040          873            873
+setup remap           func    0              102            102
+hold buffer           func    6,325          4,433          4,507
+hold buffer           shift   433            783            782
+port buffer                   971            971            971
+clock buffer                  254            261            261
+all added                     36,746         19,289         16,554
+routed cells                  50,200         32,649         29,914
+===================== ======= ============== ============== ==============
 
-Both columns also count the 19 lockup latches, 16 scan output gates, 13 tie
-cells and one hold buffer that serves both modes. Repair sized 4,242 of the
-6,016 repeaters down to BUFx2 and kept 111 at BUFx10 or larger, so the
-derived size stands only where slack needs it. The functional hold buffers
-fall to 2,092 into the west-edge registers, 1,525 at the lane boundary and
-605 before the result ports, and the ECO stage's aim of 9 ps adds shift
-buffers on scan hops into the branch registers (783 shift buffers in all).
+Every column also counts the 19 lockup latches, 16 scan output gates, 13
+tie cells and one hold buffer that serves both modes. On ``topbuf-3``
+repair sized 4,242 of the 6,016 repeaters down to BUFx2 and kept 111 at
+BUFx10 or larger, and on ``topbuf-4`` it keeps 3,254 at BUFx6f or larger.
+The functional hold buffers of ``topbuf-4`` fall to 2,221 into the
+west-edge registers, 1,475 at the lane boundary and 602 before the result
+ports. The ECO stage's aim of 9 ps adds shift buffers on scan hops into the
+branch registers (782 shift buffers in all).
 
 What was not done: the port hold of the west and east edges and the hold of
 the scan hops between the result-merge registers were traced but not
