@@ -30,4 +30,4 @@ topbuf-3,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.0,0,,31726,4.4,4700.5,65.1,423.360 
 topbuf-3f,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.2,0,,34669,,6499.8,65.8,423.360 x 652.320,96594a5,topbuf-3 with the repeaters held at size; setup repair added 5387 rebuffers at the clock tree; dropped
 topbuf-3,dmvr_top,8_final,-0.0,0.0,0.0,13.4,0,0,32649,4.3,4754.8,65.1,423.360 x 652.320,96594a5,ECO hold aim 9 ps (923 hold buffers); sign-off timing in 11 of 12 sessions: hold +13.3 ps FF and +89.4 ps past the latches at SS; 7 pins over the 320 ps slew limit at SS; routing and capture SS lost to memory
 topbuf-4,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.0,0,,28909,4.5,4696.3,65.1,423.360 x 652.320,96594a5,topbuf-3 with 15% slew margin in repair on the global routes
-topbuf-4,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,29914,4.4,4755.6,65.1,423.360 x 652.320,96594a5,ECO added 1005 hold buffers; flow extraction has 3 pins up to 3.9 ps over 320 ps at SS; no sign-off run
+topbuf-4,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,29914,4.4,4755.6,65.1,423.360 x 652.320,96594a5,ECO added 1005 hold buffers; sign-off timing in 11 of 12 sessions (bist FF stopped): hold +13.0 ps FF and +128.9 ps past the latches at SS; one pin 1.5 ps over the 320 ps slew limit at SS

@@ -166,6 +166,16 @@ spine runs whose repeaters repair sized down to BUFx2 (for example
 extraction shows the same pins, which the ECO stage does not look at,
 because it repairs only setup and hold.
 
+``signoff run signoff/dmvr_top.toml --only slack,electrical -j 2 --out
+build/so_top4`` then ran on ``topbuf-4`` and was stopped, to end on time,
+with eleven of its twelve sessions written (``bist`` at FF missing), so
+sign-off gave no verdict. Their reports read 0 ps at a lockup latch and
++128.9 ps past the latches at SS (at ``u_input_spine.branch_win_data[472]``),
++13.0 ps of hold at FF and +32.5 ps at SS, with ``capture`` and ``bist``
+equal to ``func`` wherever both were timed. One pin still exceeds the slew
+limit at SS in ``func``, ``shift``, ``capture`` and ``bist``: the input of
+``u_result_merge.pair_info[1][46]`` at 321.5 ps against 320 ps.
+
 The power check (``--only power``) was started and stopped after ten
 minutes, when the machine ran out of memory, so the workload power of this
 layout is not known. The vectorless figures above only compare the runs.
@@ -183,10 +193,11 @@ What failed or was not checked
 * The buffers that global placement puts off the spines (scan enable,
   BIST, control strip) and the port and scan-hop hold buffers were left as
   they are.
-* ``topbuf-4`` was not run through sign-off, because the time left after
-  the memory failures was too short for its timing checks. On the flow's
-  own extraction at SS three data pins still exceed 320 ps by 1 to 4 ps
-  (``hold25554/Y`` at 323.9 ps, ``spine_repeater15163/A`` and
+* ``topbuf-4``'s sign-off run timed eleven of twelve sessions and judged
+  nothing, and its routing, parasitics and clocks checks were not run. Its
+  slew reports leave one pin 1.5 ps over 320 ps at SS. On the flow's own
+  extraction three data pins exceed the limit by 1 to 4 ps (``hold25554/Y``
+  at 323.9 ps, ``spine_repeater15163/A`` and
   ``u_result_merge.pair_info[1][46]``), against nine pins up to 28 ps on
   ``topbuf-3``. The first is a hold buffer that the ECO stage added after
   the slew repair, so that stage should also repair slew.
