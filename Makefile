@@ -44,6 +44,8 @@ export TYPICAL_LIB_FILES FAST_LIB_FILES TYPICAL_DRIVER_LIB_FILES FAST_DRIVER_LIB
 export TYPICAL_MACRO_LIB_FILES FAST_MACRO_LIB_FILES RC_RULES
 export CLOCK_WIRE_LAYER CLOCK_TRUNK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW
 export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFERS SCAN_ENABLE FILL_CELLS PORT_BUFFER
+ROUTE_SLEW_MARGIN ?= 0
+export ROUTE_SLEW_MARGIN
 export RESULTS_DIR := $(abspath $(OUT))
 export REPORTS_DIR := $(abspath $(REPORTS))
 export SDC_FILE = $(abspath $(SDC_FUNC))
@@ -57,10 +59,10 @@ FLOORPLAN_SETTINGS := DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO PIN_LAYER PLAC
   TAP_CELL TAP_DISTANCE $(LEVEL_FLOORPLAN_SETTINGS)
 GRID_SETTINGS := GRID_PIN_LAYER $(LEVEL_GRID_SETTINGS)
 SCAN_SETTINGS := SCAN_SWAP SCAN_EXCLUDE
-PLACE_SETTINGS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS PORT_BUFFER
+PLACE_SETTINGS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS PORT_BUFFER $(LEVEL_PLACE_SETTINGS)
 CTS_SETTINGS := CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW \
   SETUP_MARGIN HOLD_MARGIN HOLD_BUFFERS SCAN_ENABLE $(PLACE_SETTINGS)
-ROUTE_SETTINGS := CLOCK_TRUNK_LAYERS RC_RULES SETUP_MARGIN HOLD_MARGIN HOLD_BUFFERS SCAN_ENABLE $(PLACE_SETTINGS)
+ROUTE_SETTINGS := CLOCK_TRUNK_LAYERS RC_RULES SETUP_MARGIN HOLD_MARGIN HOLD_BUFFERS SCAN_ENABLE $(PLACE_SETTINGS) $(LEVEL_ROUTE_SETTINGS)
 FINAL_SETTINGS := FILL_CELLS RC_RULES
 
 .PHONY: synth floorplan grid scan global place abstract cts groute route eco final gds views equivalence \
@@ -100,7 +102,7 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.stamp | $(REPORTS) $(LOGS)
 define stage
 $(OUT)/$(1).stamp: $(3) $(MACRO_LEF_FILES) $(MACRO_LIB_FILES) FORCE | $(OUT)
 	@$(STAMP) $$@ $(3) $(SDC_FILES) $(MACRO_LEF_FILES) $(MACRO_LIB_FILES) $(FLOW_DIR)/open.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/report_timing.tcl \
-	  $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/$(2) \
+	  $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/$(2) $(LAYOUT_SETTINGS) \
 	  $(wildcard $(FLOW_DIR)/$(LEVEL)/*.tcl) --settings '$(call settings,$(4))'
 
 $(OUT)/$(1).odb: $(OUT)/$(1).stamp | $(REPORTS) $(LOGS)
@@ -214,6 +216,9 @@ $(OUT)/trial/$(DESIGN).lib: $(OUT)/5_2_detail.odb $(FLOW_DIR)/abstract.tcl
 # brings up to date first: the trial view for synthesis, and the routed
 # abstract, timing views and GDS for the layout
 ifneq ($(LEVEL),dmvr_lane)
+# The lane's own settings of its repair aims override the top's, which
+# reach it through the environment, unless a trial gives them on the
+# command line
 LANE_MAKE := $(MAKE) LEVEL=dmvr_lane OUT=$(LANE_VIEWS) SDC_FUNC=constraints/dmvr_lane/func.sdc
 $(LANE_VIEWS)/trial/dmvr_lane.lib: FORCE
 	$(LANE_MAKE) abstract
@@ -259,10 +264,11 @@ routed-images: $(OUT)/final.def
 	  openroad -exit -no_splash $(FLOW_DIR)/image.tcl 2>&1 | tee $(LOGS)/routed_image.log
 	pngquant --force --output $(ROUTED_IMAGE) 8 $(OUT)/routed.png
 
-# Count the cells that the clock tree, repair and fill add after detailed
-# placement, by kind and mode. The stage databases are read as they are and
-# never rebuilt, so a missing one fails the count.
-ADDED_STAGES := 5_2_detail 6_cts 7_1_groute 7_2_route 7_3_eco 8_final
+# Count the cells that the stages after the first of ADDED_STAGES add, by
+# kind, mode and place. The lane counts from detailed placement, and a
+# level's settings may start earlier. The stage databases are read as they
+# are and never rebuilt, so a missing one fails the count.
+ADDED_STAGES ?= 5_2_detail 6_cts 7_1_groute 7_2_route 7_3_eco 8_final
 
 .PHONY: added-cells
 added-cells: | $(REPORTS) $(LOGS)

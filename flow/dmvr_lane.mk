@@ -69,6 +69,9 @@ CLOCK_MAX_SLEW := 60
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
 
+# Repair on the global routes works to the full slew limits
+ROUTE_SLEW_MARGIN := 0
+
 # ECO aim for hold on the routed lane, in ps. The flow's extraction read the
 # worst hold end, an input register behind org_data, 1.6 ps above sign-off
 # (6.6 against 5.1 ps), so the ECO stage pads the ends under 9.5 ps. In run

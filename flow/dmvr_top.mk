@@ -62,6 +62,12 @@ EQUIVALENCE_CLOCKS := clk pclk tck
 # Placement
 PLACE_DENSITY := 0.5
 
+# Spine repeaters, placed along the spine nets before repair
+SPINE_REPEATER := BUFx12_ASAP7_75t_L
+SPINE_PITCH := 150
+LEVEL_PLACE_SETTINGS := SPINE_REPEATER SPINE_PITCH
+export SPINE_REPEATER SPINE_PITCH
+
 # Clock tree and repair, in ps, as in the lane. The tree builder balances
 # the top's registers against the lanes' clock-pin latencies from their
 # timing views. The trunks may cross the lanes on M7.
@@ -70,6 +76,22 @@ CLOCK_MAX_SLEW := 60
 CLOCK_TRUNK_LAYERS := M6-M7
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
+
+# Repair on the global routes keeps 15% of every slew limit in hand,
+# because repair sizes most spine repeaters down to BUFx2 and the extracted
+# wires of run topbuf-3 then put nine pins up to 28 ps over 320 ps at SS
+ROUTE_SLEW_MARGIN := 15
+LEVEL_ROUTE_SETTINGS := ROUTE_SLEW_MARGIN
+
+# Detailed routing takes up to 4.3 ps of hold from the scan hops into the
+# branch registers, whose clocks part high in the tree, so the ECO stage
+# pads every mode to 9 ps, over the 7.5 ps that the top must keep at FF
+ECO_HOLD_MARGIN := 9
+
+# Cells added after synthesis are counted from the scan swap on, so that
+# the buffers of timing-driven global placement, the scan stitching and the
+# port buffers count too
+ADDED_STAGES := 4_scan 5_1_global 5_1_stitch 5_2_detail 6_cts 7_1_groute 7_2_route 7_3_eco 8_final
 
 # Picture width in pixels, enough for single cells to show
 IMAGE_WIDTH := 1400

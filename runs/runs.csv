@@ -30,3 +30,11 @@ inhold-lane,dmvr_lane,8_final,36.9,0.0,0.0,7.0,0,0,58492,8.7,9956.1,57.6,158.382
 inhold-top,dmvr_top,8_final,-0.0,0.0,0.0,8.3,0,0,51219,6.3,6005.4,65.6,423.360 x 652.320,96594a5,routed on the views of inhold-lane (constraints of 05bf3b0); no hold buffer in front of a lane pin; flat timing passes in every mode with +8.3 ps hold at FF
 topchain-1,dmvr_top,5_2_detail,-0.0,0.0,0.0,,,,27520,1.6,4305.1,65.0,423.360 x 652.320,96594a5,top shares ordered by nearest flop and 2-opt on legal places with every pclk flop in chain 0 (scripts of b6f6a70); shares 0.78 to 1.12 of a nearest-neighbour order once placed
 topchain-1,dmvr_top,8_final,-0.0,0.0,0.0,9.2,0,0,47218,7.1,5739.9,65.5,423.360 x 652.320,96594a5,same; shares 0.77 to 1.19 routed (1.01 to 3.04 on top-7); 235 shift hold buffers (432 on top-7); ECO found no miss; sign-off placement and parasitics and slack pass (hold +4.1 ps at FF); clocks and routing not finished
+topbuf-1,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.0,0,,34046,4.5,4836.5,65.2,423.360 x 652.320,96594a5,repair's crosstalk cures off from detailed placement on; global routing inserted 1687 buffers instead of 15657
+topbuf-1,dmvr_top,8_final,-0.0,0.0,0.0,9.7,0,0,34046,4.5,4836.5,65.2,423.360 x 652.320,96594a5,routed in 60 s; sign-off parts stopped after placement passed; not used
+topbuf-2,dmvr_top,5_2_detail,-92.6,-92.6,-168.8,,,,22599,14.6,3847.9,64.8,423.360 x 652.320,96594a5,first spine repeaters (844; none beside the drivers); repair added 6453 buffers; dropped
+topbuf-3,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.0,0,,31726,4.4,4700.5,65.1,423.360 x 652.320,96594a5,spine repeaters of flow/dmvr_top/spine_buffers.tcl (6043 placed; 6016 kept) with the crosstalk cures off
+topbuf-3f,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.2,0,,34669,,6499.8,65.8,423.360 x 652.320,96594a5,topbuf-3 with the repeaters held at size; setup repair added 5387 rebuffers at the clock tree; dropped
+topbuf-3,dmvr_top,8_final,-0.0,0.0,0.0,13.4,0,0,32649,4.3,4754.8,65.1,423.360 x 652.320,96594a5,ECO hold aim 9 ps (923 hold buffers); sign-off timing in 11 of 12 sessions: hold +13.3 ps FF and +89.4 ps past the latches at SS; 7 pins over the 320 ps slew limit at SS; routing and capture SS lost to memory
+topbuf-4,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.0,0,,28909,4.5,4696.3,65.1,423.360 x 652.320,96594a5,topbuf-3 with 15% slew margin in repair on the global routes
+topbuf-4,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,29914,4.4,4755.6,65.1,423.360 x 652.320,96594a5,ECO added 1005 hold buffers; sign-off timing in 11 of 12 sessions (bist FF stopped): hold +13.0 ps FF and +128.9 ps past the latches at SS; one pin 1.5 ps over the 320 ps slew limit at SS

@@ -13,6 +13,11 @@ RUN_LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 # which at the lane added 1,073 buffers for one end under its aim.
 ECO_HOLD_OPTIONS := -hold_missed_only
 
+# The layout tool's own settings of a level, which detailed placement
+# sources before its repair
+LAYOUT_SETTINGS = $(wildcard tools/layout_$(LEVEL).tcl)
+export LAYOUT_SETTINGS
+
 # Equivalence of the last placed netlist with the RTL
 RUN_EQUIVALENCE = tools/equivalence.sh
 
