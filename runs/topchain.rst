@@ -54,8 +54,9 @@ Results
 
 ``topchain-1`` is ``make final gds views`` for the lane and
 ``make LEVEL=dmvr_top final gds`` for the top, in ``build/``, with the
-scripts of commit b6f6a70. The release 1.0 figures come from ``/work/final/build``
-(run ``top-7``), with its chain report rerun into a scratch folder and its
+scripts of commit b6f6a70. The release 1.0 figures come from the build of a
+clean checkout of commit 46f0e24 (run ``closure-2``, whose layouts are those
+of ``top-7``), with its chain report rerun into a scratch folder and its
 added cells counted there.
 
 ============================================ ================== ==================
