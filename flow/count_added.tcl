@@ -417,7 +417,7 @@ proc boundary_of {inst} {
   } elseif {$from} {
     return "out of a lane"
   }
-  return "inside the top"
+  return "inside the level"
 }
 
 # Sort the added cells by kind, stage and mode
