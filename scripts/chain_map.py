@@ -212,7 +212,7 @@ class Netlist:
             master, connections = self.cells[driver[0]]
             if master.startswith("ICG"):
                 net = connections.get("CLK")
-            elif master.startswith(("BUF", "INV", "HB")):
+            elif master.startswith(("BUF", "INV", "CKINV", "HB")):
                 net = connections.get("A")
             else:
                 return None
@@ -226,7 +226,7 @@ class Netlist:
             net = nets.pop()
             reached.add(net)
             for name, pin in self.loads.get(net, []):
-                if name != "port" and self.cells[name][0].startswith(("BUF", "INV", "HB")):
+                if name != "port" and self.cells[name][0].startswith(("BUF", "INV", "CKINV", "HB")):
                     output = self.cells[name][1].get("Y")
                     if output and output not in reached:
                         nets.append(output)
@@ -261,7 +261,7 @@ def trace(netlist, chain_end, lane_maps, enable_nets):
         elif master.startswith(("BUF", "HB")):
             elements.append({"name": name, "kind": "buffer", "inverting": False})
             net = connections.get("A")
-        elif master.startswith("INV"):
+        elif master.startswith(("INV", "CKINV")):
             elements.append({"name": name, "kind": "inverter", "inverting": True})
             net = connections.get("A")
         elif master.startswith("AND2"):

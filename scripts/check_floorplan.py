@@ -335,7 +335,7 @@ def check_scan(layout, settings, directions, lane_map, chain_map, checker):
             if component == "PIN" or pin == "QN":
                 return start
             master = layout.components[component]["master"]
-            if not master.startswith(("BUF", "HB", "INV", "DLL")):
+            if not master.startswith(("BUF", "HB", "INV", "CKINV", "DLL")):
                 return start
             pin = "D" if master.startswith("DLL") else "A"
         return None

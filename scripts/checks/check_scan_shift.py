@@ -148,7 +148,7 @@ class Design:
                 net = pin
             elif master.startswith(("BUF", "HB")):
                 net = connections.get("A")
-            elif master.startswith("INV"):
+            elif master.startswith(("INV", "CKINV")):
                 inversions += 1
                 net = connections.get("A")
             elif master.startswith("TIEHI"):
@@ -183,7 +183,7 @@ class Design:
                 net = pin
             elif master.startswith(("BUF", "HB")):
                 net = connections.get("A")
-            elif master.startswith("INV"):
+            elif master.startswith(("INV", "CKINV")):
                 inversions += 1
                 net = connections.get("A")
             elif master.startswith("ICG"):
