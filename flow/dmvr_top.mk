@@ -83,10 +83,13 @@ HOLD_MARGIN := 10
 ROUTE_SLEW_MARGIN := 15
 LEVEL_ROUTE_SETTINGS := ROUTE_SLEW_MARGIN
 
-# Detailed routing takes up to 4.3 ps of hold from the scan hops into the
-# branch registers, whose clocks part high in the tree, so the ECO stage
-# pads every mode to 9 ps, over the 7.5 ps that the top must keep at FF
-ECO_HOLD_MARGIN := 9
+# The ECO stage pads every mode to 13 ps of hold, so that sign-off keeps
+# the 7.5 ps that the top must hold at FF. The flow's extraction gives the
+# clock trunk nets less capacitance than sign-off's, and on the routed top
+# of run top-8 sign-off read the hold of the 4,939 ends under 30 ps up to
+# 5.0 ps lower than the flow (median 0.5 ps), worst on scan hops between
+# result-merge registers whose clocks part high in the tree
+ECO_HOLD_MARGIN := 13
 
 # Cells added after synthesis are counted from the scan swap on, so that
 # the buffers of timing-driven global placement, the scan stitching and the
