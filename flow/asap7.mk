@@ -84,6 +84,11 @@ CLOCK_TRUNK_LAYERS := M5-M6
 HOLD_BUFFERS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 SCAN_ENABLE := scan_en
 
+# Test ports that the functional constraints hold constant. Repair of slew,
+# load and fan-out frees them, because the timer takes no slew on a net that
+# a constant holds, and sign-off reads the slew of every net in every mode
+TEST_PORTS := scan_en test_mode
+
 # Filler cells of each threshold, widest first, since a gap beside an SLVT
 # cell takes an SLVT filler
 FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))

@@ -26,7 +26,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup at the slow corner, then hold at both
-repair_design
+repair_rules
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 repair_hold

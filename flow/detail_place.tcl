@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/report_timing.tcl
+source $::env(FLOW_DIR)/repair.tcl
 read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -53,7 +54,7 @@ if {$::env(LAYOUT_SETTINGS) ne ""} {
 
 # Repair slew, load and fan-out, then legalize
 estimate_parasitics -placement
-repair_design
+repair_rules
 detailed_placement
 check_placement -verbose
 

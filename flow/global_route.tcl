@@ -22,7 +22,7 @@ global_route -congestion_report_file $congestion -verbose
 # Repair timing on the routed estimate and route the changes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+repair_rules -slew_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 detailed_placement

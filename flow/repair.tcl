@@ -20,3 +20,19 @@ proc repair_hold {} {
   read_constraints $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 }
+
+# repair_rules ARGS: repair slew, load and fan-out with the test ports free.
+# The functional constraints hold scan_en and test_mode at 0, and the timer
+# takes no slew on a net that a constant holds, so their trees were left
+# out of the repair, while sign-off reads their slew in every mode. The
+# constraints of the stage are read again afterwards.
+proc repair_rules {args} {
+  foreach port $::env(TEST_PORTS) {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design {*}$args
+  read_constraints $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
+}
