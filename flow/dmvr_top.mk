@@ -68,11 +68,14 @@ SPINE_PITCH := 150
 LEVEL_PLACE_SETTINGS := SPINE_REPEATER SPINE_PITCH
 export SPINE_REPEATER SPINE_PITCH
 
-# Clock tree and repair, in ps, as in the lane. The tree builder balances
-# the top's registers against the lanes' clock-pin latencies from their
-# timing views. The trunks may cross the lanes on M7.
+# Clock tree and repair, in ps. The tree builder balances the top's
+# registers against the lanes' clock-pin latencies from their timing views.
+# The trunks may cross the lanes on M7. The tree aims at 50 ps of slew, below
+# the lane's 60, because at 60 the clock slew check read four clock-buffer
+# inputs of run top-8 up to 79.5 ps on sign-off's extraction, over the
+# 75 ps clock-path limit, where the flow's own extraction read none over it
 CLOCK_MAX_SKEW := 25
-CLOCK_MAX_SLEW := 60
+CLOCK_MAX_SLEW := 50
 CLOCK_TRUNK_LAYERS := M6-M7
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
