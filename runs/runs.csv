@@ -38,3 +38,8 @@ topbuf-3f,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.2,0,,34669,,6499.8,65.8,423.360 x 
 topbuf-3,dmvr_top,8_final,-0.0,0.0,0.0,13.4,0,0,32649,4.3,4754.8,65.1,423.360 x 652.320,96594a5,ECO hold aim 9 ps (923 hold buffers); sign-off timing in 11 of 12 sessions: hold +13.3 ps FF and +89.4 ps past the latches at SS; 7 pins over the 320 ps slew limit at SS; routing and capture SS lost to memory
 topbuf-4,dmvr_top,7_1_groute,-0.0,0.0,0.0,10.0,0,,28909,4.5,4696.3,65.1,423.360 x 652.320,96594a5,topbuf-3 with 15% slew margin in repair on the global routes
 topbuf-4,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,29914,4.4,4755.6,65.1,423.360 x 652.320,96594a5,ECO added 1005 hold buffers; sign-off timing in 11 of 12 sessions (bist FF stopped): hold +13.0 ps FF and +128.9 ps past the latches at SS; one pin 1.5 ps over the 320 ps slew limit at SS
+lane-9,dmvr_lane,8_final,34.6,0.0,0.0,9.7,0,0,54030,10.6,9685.3,56.4,158.382 x 138.240,96594a5,gate-by-gate stitch and 25 ps minimum input delay together (commit 235db28); rebuilt from a clean checkout; whole sign-off passes: setup +41.9 ps hold +9.2 ps power 55.59 mW; 504 shift hold buffers; chain map reads the segments up to 1.74 times a nearest-neighbour order
+top-8,dmvr_top,8_final,-0.0,0.0,0.0,9.0,0,0,31279,9.8,5679.3,65.5,423.360 x 652.320,96594a5,spine repeaters and nearest-flop shares on the views of lane-9 (commit 235db28); sign-off parts: slack passes with hold +5.7 ps at FF and electrical fails on four pins of the scan-enable tree over the slew limit at SS (365.9 ps); the ECO stage at a 13 ps aim then added 186 hold buffers (+12.1 ps on sign-off's extraction)
+topslew-1,dmvr_top,8_final,84.4,0.0,0.0,13.1,0,0,32181,3.0,4861.0,65.2,423.360 x 652.320,96594a5,top-8 with the tree at 50 ps of slew and 40% of the slew limits kept on the global routes; 6010 slew buffers and still 49 pins of the scan-enable tree over 320 ps on OpenROAD's timer; dropped
+lane-10,dmvr_lane,8_final,35.5,0.0,0.0,9.8,0,0,54047,10.6,9686.5,56.4,158.382 x 138.240,96594a5,lane-9 with repair freeing the test ports (commit 0a097c9); sign-off parts pass
+top-9,dmvr_top,8_final,66.3,0.0,0.0,13.1,0,0,28721,5.1,4734.1,65.1,423.360 x 652.320,96594a5,top-8 with repair freeing the test ports and the tree at 50 ps of slew and the ECO hold aim at 13 ps (commit 0a097c9); sign-off parts: hold +7.6 ps at FF; clock slew check passes (least margin 16.7 ps); flat timing passes (hold +7.5 ps)
