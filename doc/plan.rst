@@ -1283,7 +1283,11 @@ whole runs pass and the project's own checks pass on the same layouts. That
 holds for release 1.0, commit e6c9b4f: one ``make signoff RELEASE=1`` from a
 clean checkout rebuilt both levels to these layouts, gave SIGNOFF PASS at
 both under the release bars and passed every own check
-(``runs/release.rst``).
+(``runs/release.rst``). For release 1.1, one ``make signoff`` with
+``--record`` from a clean checkout of commit 0a097c9 rebuilt both levels to
+the layouts of ``lane-10`` and ``top-9``, gave SIGNOFF PASS at both and
+passed every own check (``runs/release_1_1.rst``); the release bars have not
+run on it yet.
 
 These points stay open:
 
