@@ -10,10 +10,10 @@ and the specification (``doc/plan.rst``) describes the structure behind it.
 
 The lane's whole sign-off run on ``lane-7`` gives SIGNOFF PASS, and the top's
 whole run on ``top-7`` gives SIGNOFF PASS with 29 checks passed. These are
-release 1.0's layouts. The candidate for release 1.1, commit 0a097c9 with
-the layouts of ``lane-10`` and ``top-9``, gives SIGNOFF PASS at both levels
-and passes the own checks in one clean ``make signoff``
-(``runs/release_1_1.rst``), but has not yet run under the release bars. The project's own flat timing across
+release 1.0's layouts. Release 1.1, commit 6fcbb11 with the layouts of
+``lane-10`` and ``top-9``, gives SIGNOFF PASS at both levels and passes the
+own checks in one clean ``make signoff`` with ``--record`` and again in one
+under the release bars (``runs/release_1_1.rst``). The project's own flat timing across
 the lane boundary passes on these layouts (section Timing views and flat
 timing).
 
@@ -85,7 +85,7 @@ Clock     SS            TT            FF            Run
 
 The skew between the top's port registers of ``clk`` is 41.3 ps and the
 slew at its registers 46.1 ps at most at TT (``top-7``). The tree of release
-1.1's candidate (``top-9``) aims at 50 ps of slew and reaches the top's
+1.1 (``top-9``) aims at 50 ps of slew and reaches the top's
 registers at a mean of 613.5 ps at SS in the flow's own timing (258.5 ps in
 ``lane-10`` from the lane's pin); sign-off's figures for it stand in
 ``runs/release_1_1.rst``. Every mode limits
@@ -336,7 +336,7 @@ estimates.
   power, current and IR figure is an estimate and errs high. Sign-off
   measures power on the workload at TT. The lane takes 56.2 mW (run
   ``lane-7``), and the top 478.4 mW with its eight lanes (run ``top-7``),
-  in the release runs of commit e6c9b4f; the 1.1 candidate takes 55.6 mW a
+  in the release runs of commit e6c9b4f; release 1.1 takes 55.6 mW a
   lane and 471.1 mW in all (runs ``lane-10`` and ``top-9``).
 * The drops are static. Dynamic drop and the package are not analysed.
 * The latency and throughput figures come from RTL simulation. Gate-level
@@ -382,7 +382,9 @@ These points are open.
   release 1.0.
 * The lane's scan segments, stitched gate by gate, read up to 1.74 times a
   nearest-neighbour order, and the chain map fails on them (specification,
-  section Scan). The scan shift simulation passes on them.
+  section Scan). The scan shift simulation passes on them. The longer scan wire
+  costs power in shift and, where it hangs on the flip-flops' functional
+  outputs, some in function, which the workload power figures include.
 * Seven mutants survive every bench, three in the lane and four at the top.
   The specification (section Verification) lists them with the reasons,
   which are read from the RTL and not proved.

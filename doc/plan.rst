@@ -591,9 +591,14 @@ top's shares read 0.81 to 1.13, but the lane's segments read 1.04 to 1.74
 and the whole chains up to 1.66, so the chain map fails. Grouping a band by
 clock gate runs gates whose flip-flops lie among each other one after
 another: in segment 8 the 13 entries of the row store, about 11 flip-flops
-each between x = 119 and 157 um, are swept 13 times. Splitting such groups
-would bring back hops across gates and their hold buffers for shift. On
-``lane-7``, stitched by location alone, the segments read up to 1.43.
+each between x = 119 and 157 um, are swept 13 times. The plain
+nearest-neighbour order would change gate 4,393 times against 299. On
+``lane-7``, stitched by location alone, the segments read up to 1.43. A
+later order (branch ``scan-tiles``, not in release 1.1) runs each gate in
+tiles of 5 um, nearest tile first with a penalty for a change of gate, and
+untangles each segment without adding a change of gate; on trial
+``lane-12`` the segments read at most 1.33 with 466 gate changes and 791
+shift hold buffers (``runs/scan_tiles.rst``).
 
 The scan shift check (``make check-scan-shift``) holds the chains in both
 final netlists to the stitched maps and shifts all 16 chains at 10 ns. Each
@@ -1286,8 +1291,10 @@ both under the release bars and passed every own check
 (``runs/release.rst``). For release 1.1, one ``make signoff`` with
 ``--record`` from a clean checkout of commit 0a097c9 rebuilt both levels to
 the layouts of ``lane-10`` and ``top-9``, gave SIGNOFF PASS at both and
-passed every own check (``runs/release_1_1.rst``); the release bars have not
-run on it yet.
+passed every own check that it runs (``runs/release_1_1.rst``). One ``make
+signoff RELEASE=1`` from a clean checkout of commit 6fcbb11, which holds
+that record and the same design, rebuilt the same layouts and gave SIGNOFF
+PASS at both under the release bars: release 1.1 is signed off at 6fcbb11.
 
 These points stay open:
 
@@ -1302,7 +1309,8 @@ These points stay open:
   ``lane-7``).
 * The chain map fails on ``lane-10`` and ``top-9``: the lane's segments,
   stitched gate by gate, read up to 1.74 times a nearest-neighbour order
-  against the bound of 1.5 (section Scan).
+  against the bound of 1.5 (section Scan). The tiled order of branch
+  ``scan-tiles`` passes it on a trial lane and has no whole sign-off.
 * Seven mutants survive every bench, as listed above: six change no output
   of the top, and one needs 65,536 results.
 

@@ -1,8 +1,11 @@
-Release 1.1: one make signoff from a clean checkout of 0a097c9
-==============================================================
+Release 1.1: make signoff on 0a097c9 and the release bars on 6fcbb11
+====================================================================
 
-Commit 0a097c9 is the candidate for release 1.1, on the RTL frozen at
-96594a5. Against release 1.0 (commit 46f0e24, run ``closure-2``) it stitches
+Release 1.1 is commit 6fcbb11, on the RTL frozen at 96594a5. Its design and
+flow files are those of commit 0a097c9; the two commits after 0a097c9 change
+only the README, ``doc/`` and ``runs/``, among them ``runs/signoff.csv``,
+which the first run below recorded and the second compared with. Commit
+0a097c9 Against release 1.0 (commit 46f0e24, run ``closure-2``) it stitches
 the lane's scan bands gate by gate, gives the lane's inputs a minimum delay
 of 25 ps, places planned repeaters on the top's spines before repair, turns
 off repair's crosstalk cures at the top, orders the top's share of every
@@ -78,6 +81,66 @@ and 5.14% of the top's; summed IR drop at 1.25 times, 1.89% on VDD and
 2.00% on VSS (1.47% and 1.56% with the register files at their stated
 power); flat timing in all four modes at SS and FF; clock-path slew with no
 pin over 75 ps.
+
+Release bars
+------------
+
+A fresh clone of 6fcbb11, with ``build/`` a link to an empty folder, ran::
+
+    make signoff RELEASE=1 SIGNOFF_RUN_JOBS=11
+
+It rebuilt both levels from the RTL to GDS, ran the whole sign-off of each
+level with ``--release``, ran every own check on the final netlists and
+wrote the hand-off views. Its last line was ``PASS signoff``. The final
+DEFs equal those of the run above byte for byte, and so those of ``lane-10``
+and ``top-9``. Beside it, the machine ran the trial layouts of
+``runs/scan_tiles.rst`` on four threads and a part of sign-off on one of
+them, on four more. The run took 146 minutes in all.
+
+================================ ==================== =========
+Step                             Ended (UTC)          Minutes
+================================ ==================== =========
+start                            2026-12-25 19:42:49
+lane to GDS and its views        19:45:50             3.0
+top to GDS, on the lane's views  19:54:08             8.3
+lane's sign-off, beside the      20:07:24             21.6
+top's layout
+top's sign-off                   22:00:46             113.4
+own checks and hand-off views    22:09:13             8.5
+================================ ==================== =========
+
+Both reports say ``release: true`` and list no check as not run:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmvr_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=9580.7 wire_length_um=3.561e+05 power_mw=55.591 period_ns=0.943 setup_slack_ns=0.042866 hold_slack_ns=0.008952 timed_endpoints=1.2632e+05 exceptions=9 excepted_endpoints=0
+   SIGNOFF PASS dmvr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... cell_area_um2=4212 wire_length_um=1.3927e+06 power_mw=471.09 period_ns=0.943 setup_slack_ns=0.031301 hold_slack_ns=0.007602 timed_endpoints=71342 exceptions=24 excepted_endpoints=3086 max_delays_ns=10.943
+
+The record check passed 17 of 17 items in the lane and 18 of 18 at the
+top: every figure equals the one that the first run wrote to
+``runs/signoff.csv``. The mutant bars, which a release run draws from the
+top-level bench alone, passed at 27 of 30 and 18 of 20 in the lane and at
+28 of 30 and 18 of 20 at the top. Coverage reads 99.6% of lines and 95.7%
+of branches at the top. A few of the top's lines:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1075 s
+   PASS  drc          3 of 3 items passed, 2642 s
+   PASS  slack        84 of 84 items passed, 2999 s
+   PASS  power        5 of 5 items passed, 5067 s
+   PASS  ir           2 of 2 items passed, 6272 s
+   PASS  routing      6 of 6 items passed, 6788 s
+
+The own checks (``make -k check-all``) passed with the figures of the first
+run: four-state reset; BIST through the TAP; scan shift of 16 chains with
+145 latches probed and 12,973 predicted captures; SLVT at 10.62% and 5.14%;
+summed IR drop at 1.25 times of 1.889% on VDD and 2.001% on VSS; flat
+timing in all four modes at SS and FF, hold +7.5 ps at FF; clock-path slew
+with no pin over its limit. ``make handoff`` wrote both levels' views and
+manifests.
 
 Before and after
 ----------------
@@ -172,7 +235,7 @@ Targets of the release
 ----------------------
 
 ================================ ====================== ==================================
-Target                           Limit                  Candidate 1.1
+Target                           Limit                  Release 1.1
 ================================ ====================== ==================================
 lane routed cells                at most 55,000         54,047, met
 lane shift hold buffers          at most 1,000          504, met
@@ -190,6 +253,9 @@ hold, both levels, every mode    at least +7.5 ps       lane +9.0 ps, top +7.6 p
 flat timing                      passes                 passes, hold +7.5 ps at FF
 clock-path slew, summed IR,      pass as in 1.0         pass
 scan, BIST, own checks
+lane segments in the chain map   within 1.5 times a     1.74, open (1.43 in 1.0)
+                                 nearest-neighbour
+                                 order
 top shares of the chains         within 1.5 times a     0.81 to 1.13, met
                                  nearest-neighbour
                                  order
@@ -201,13 +267,15 @@ The top's hold at FF stands 0.1 ps above the target and the flat check's
 at it; both repeat exactly, since every rebuild gives the same layout. The
 chain map fails on the lane's segments, which read up to 1.74 times a
 nearest-neighbour order against its bound of 1.5 (specification, section
-Scan).
+Scan). The order of branch ``scan-tiles`` passes it on a trial lane and
+goes to the next release (``runs/scan_tiles.rst``).
 
 What was not run
 ----------------
 
-* The release bars (``make signoff RELEASE=1``) have not run on this
-  commit.
+* The chain map (``make chain-map``) is no part of ``make signoff``; run
+  apart on these layouts it fails on the lane's segments (above). The own
+  checks' "every own check" means those of ``make check-all``.
 * The power and IR figures rest on the register files' typical-only
   Liberty and are estimates; the BIST and scan simulations are zero delay.
 * The top's sign-off setup of +31.3 ps is its worst end at SS; the flat

@@ -43,3 +43,10 @@ top-8,dmvr_top,8_final,-0.0,0.0,0.0,9.0,0,0,31279,9.8,5679.3,65.5,423.360 x 652.
 topslew-1,dmvr_top,8_final,84.4,0.0,0.0,13.1,0,0,32181,3.0,4861.0,65.2,423.360 x 652.320,96594a5,top-8 with the tree at 50 ps of slew and 40% of the slew limits kept on the global routes; 6010 slew buffers and still 49 pins of the scan-enable tree over 320 ps on OpenROAD's timer; dropped
 lane-10,dmvr_lane,8_final,35.5,0.0,0.0,9.8,0,0,54047,10.6,9686.5,56.4,158.382 x 138.240,96594a5,lane-9 with repair freeing the test ports (commit 0a097c9); sign-off parts pass
 top-9,dmvr_top,8_final,66.3,0.0,0.0,13.1,0,0,28721,5.1,4734.1,65.1,423.360 x 652.320,96594a5,top-8 with repair freeing the test ports and the tree at 50 ps of slew and the ECO hold aim at 13 ps (commit 0a097c9); sign-off parts: hold +7.6 ps at FF; clock slew check passes (least margin 16.7 ps); flat timing passes (hold +7.5 ps)
+record-1.1,dmvr_lane,8_final,35.5,0.0,0.0,9.8,0,0,54047,10.6,9686.5,56.4,158.382 x 138.240,96594a5,make signoff (--record) from a clean checkout of 0a097c9; final DEF equal to lane-10; sign-off PASS; figures written to runs/signoff.csv
+record-1.1,dmvr_top,8_final,66.3,0.0,0.0,13.1,0,0,28721,5.1,4734.1,65.1,423.360 x 652.320,96594a5,make signoff (--record) from a clean checkout of 0a097c9; final DEF equal to top-9; sign-off PASS; every own check of make check-all passes
+release-1.1,dmvr_lane,8_final,35.5,0.0,0.0,9.8,0,0,54047,10.6,9686.5,56.4,158.382 x 138.240,96594a5,make signoff RELEASE=1 from a clean checkout of 6fcbb11; final DEF equal to lane-10; release sign-off PASS; record check equal to runs/signoff.csv
+release-1.1,dmvr_top,8_final,66.3,0.0,0.0,13.1,0,0,28721,5.1,4734.1,65.1,423.360 x 652.320,96594a5,make signoff RELEASE=1 from a clean checkout of 6fcbb11; final DEF equal to top-9; release sign-off PASS; every own check of make check-all passes; 146 minutes
+lane-11,dmvr_lane,8_final,31.4,0.0,0.0,9.8,,,54380,8.8,9692.0,56.4,158.382 x 138.240,96594a5,trial on branch scan-tiles: each gate's flops in 5 um tiles without the whole-segment untangling; 472 gate changes and 717 shift hold buffers; scan order 1.55 times a nearest-neighbour order at worst (scratch measure of the chain map's); dropped (route reports overwritten by lane-12)
+lane-12,dmvr_lane,8_final,36.8,0.0,0.0,9.7,0,0,54313,10.7,9698.3,56.4,158.382 x 138.240,96594a5,trial on branch scan-tiles (commit 4f540e2): 5 um tiles and the segment untangled without new gate changes; chain map passes at 1.33; 466 gate changes and 791 shift hold buffers; sign-off timing and power parts: setup +42.8 ps hold +9.4 ps power 55.61 mW; not in release 1.1
+top-10,dmvr_top,8_final,28.9,0.0,0.0,13.0,0,0,29276,1.3,5096.8,65.3,423.360 x 652.320,96594a5,trial on branch scan-tiles (commit 4f540e2) on the views of lane-12 with the spine planner's depth bounded; 5895 spine repeaters and 4556 func hold buffers; no sign-off run; not in release 1.1
