@@ -1310,7 +1310,9 @@ These points stay open:
 * The chain map fails on ``lane-10`` and ``top-9``: the lane's segments,
   stitched gate by gate, read up to 1.74 times a nearest-neighbour order
   against the bound of 1.5 (section Scan). The tiled order of branch
-  ``scan-tiles`` passes it on a trial lane and has no whole sign-off.
+  ``scan-tiles`` passes it on a trial lane; the top on that lane fails
+  sign-off's electrical check on four pins, and neither has a whole
+  sign-off.
 * Seven mutants survive every bench, as listed above: six change no output
   of the top, and one needs 65,536 results.
 

@@ -267,8 +267,9 @@ The top's hold at FF stands 0.1 ps above the target and the flat check's
 at it; both repeat exactly, since every rebuild gives the same layout. The
 chain map fails on the lane's segments, which read up to 1.74 times a
 nearest-neighbour order against its bound of 1.5 (specification, section
-Scan). The order of branch ``scan-tiles`` passes it on a trial lane and
-goes to the next release (``runs/scan_tiles.rst``).
+Scan). The order of branch ``scan-tiles`` passes it on a trial lane, but
+the top on that lane fails sign-off's electrical check on four pins; it is
+left for the next release (``runs/scan_tiles.rst``).
 
 What was not run
 ----------------

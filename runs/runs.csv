@@ -49,4 +49,4 @@ release-1.1,dmvr_lane,8_final,35.5,0.0,0.0,9.8,0,0,54047,10.6,9686.5,56.4,158.38
 release-1.1,dmvr_top,8_final,66.3,0.0,0.0,13.1,0,0,28721,5.1,4734.1,65.1,423.360 x 652.320,96594a5,make signoff RELEASE=1 from a clean checkout of 6fcbb11; final DEF equal to top-9; release sign-off PASS; every own check of make check-all passes; 146 minutes
 lane-11,dmvr_lane,8_final,31.4,0.0,0.0,9.8,,,54380,8.8,9692.0,56.4,158.382 x 138.240,96594a5,trial on branch scan-tiles: each gate's flops in 5 um tiles without the whole-segment untangling; 472 gate changes and 717 shift hold buffers; scan order 1.55 times a nearest-neighbour order at worst (scratch measure of the chain map's); dropped (route reports overwritten by lane-12)
 lane-12,dmvr_lane,8_final,36.8,0.0,0.0,9.7,0,0,54313,10.7,9698.3,56.4,158.382 x 138.240,96594a5,trial on branch scan-tiles (commit 4f540e2): 5 um tiles and the segment untangled without new gate changes; chain map passes at 1.33; 466 gate changes and 791 shift hold buffers; sign-off timing and power parts: setup +42.8 ps hold +9.4 ps power 55.61 mW; not in release 1.1
-top-10,dmvr_top,8_final,28.9,0.0,0.0,13.0,0,0,29276,1.3,5096.8,65.3,423.360 x 652.320,96594a5,trial on branch scan-tiles (commit 4f540e2) on the views of lane-12 with the spine planner's depth bounded; 5895 spine repeaters and 4556 func hold buffers; no sign-off run; not in release 1.1
+top-10,dmvr_top,8_final,28.9,0.0,0.0,13.0,0,0,29276,1.3,5096.8,65.3,423.360 x 652.320,96594a5,trial on branch scan-tiles (commit 4f540e2) on the views of lane-12 with the spine planner's depth bounded; 5895 spine repeaters and 4556 func hold buffers; sign-off parts: slack passes with hold +11.3 ps at FF and setup +20.7 ps at a lockup latch; electrical fails on four pins behind hold buffer hold25164 (390.5 ps against 320 ps at SS); not in release 1.1

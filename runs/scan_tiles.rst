@@ -126,7 +126,7 @@ corner), which the fixed minimum input delay turns into hold need. Both
 targets of 1.1 still hold (at most 55,000 routed cells and 1,000 shift hold
 buffers), and the workload power stays below release 1.0's 56.16 mW.
 
-The top (its own cells), flow figures only
+The top (its own cells), flow figures
 
 =============================== ================== ==================
 Figure                          ``top-9`` (1.1)    ``top-10``
@@ -143,15 +143,33 @@ flow setup and hold             +66.3, +13.1 ps    +28.9, +13.0 ps
 
 The top's func hold buffers rise by 977, 948 of them inside the level
 rather than at the lane boundary; the top was synthesized again on the new
-view and its tree came out differently. Its sign-off has not run.
+view and its tree came out differently.
+
+After the release run of 1.1 had ended, ``signoff run
+signoff/dmvr_top.toml --only parasitics,electrical,slack -j 8`` ran on
+``top-10`` with its own ``--out``::
+
+   PASS  parasitics   3 of 3 items passed, 2396 s
+   FAIL  electrical   21 of 25 items passed, 2396 s
+           fail slew/func/SS: 4 pins over; worst u_result_merge.pair_data[0][99]$_DFF_P_/D 0.3905 ns (at most 0.32), hold25164/Y 0.3865 ns (at most 0.32)
+   PASS  slack        84 of 84 items passed, 2397 s
+   figures: period_ns=0.943 setup_slack_ns=0.020666 hold_slack_ns=0.011307
+
+Hold at FF reads +11.3 ps in all four modes (+7.6 ps on ``top-9``), and
+setup at SS +20.7 ps, ending at the lockup latch ``scan_lockup_14``
+(+31.3 ps on ``top-9``); the setup past the latches needs the flat check,
+which has not run. The electrical check fails at SS in all four modes: a
+hold buffer (``hold25164``) drives a wire to ``u_result_merge.pair_data[0][99]``
+with 386.5 to 390.5 ps of slew against 320 ps. The top on this change is
+therefore not ready for sign-off; the slew on hold buffers that repair adds
+after the last design-rule pass is the next thing to trace.
 
 What was not run
 ----------------
 
 * No whole sign-off of either level with the change, and no own check but
-  the chain map; the top's sign-off timing, power, IR and flat timing are
-  unknown. The top's hold at FF, +7.6 ps in 1.1 against the 7.5 ps target,
-  is the figure most at risk.
+  the chain map; the top's sign-off power, IR, clock checks and flat
+  timing are unknown, and its electrical check fails (above).
 * The orders in the table of the cause were measured on ``lane-10``'s final
   places, not built, but for the tiles of 5 um (``lane-11``, ``lane-12``).
 * Tile sides other than 5 um were not built.
