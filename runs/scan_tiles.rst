@@ -160,9 +160,11 @@ setup at SS +20.7 ps, ending at the lockup latch ``scan_lockup_14``
 (+31.3 ps on ``top-9``); the setup past the latches needs the flat check,
 which has not run. The electrical check fails at SS in all four modes: a
 hold buffer (``hold25164``) drives a wire to ``u_result_merge.pair_data[0][99]``
-with 386.5 to 390.5 ps of slew against 320 ps. The top on this change is
-therefore not ready for sign-off; the slew on hold buffers that repair adds
-after the last design-rule pass is the next thing to trace.
+with 386.5 to 390.5 ps of slew against 320 ps. In the final DEF that
+buffer, an HB2xp67 delay cell, stands at (202.4, 278.1) um and the flop at
+(241.0, 340.5) um, about 101 um of wire apart. The top on this change is
+therefore not ready for sign-off; why hold repair left a weak delay cell
+that far from its load is the next thing to trace.
 
 What was not run
 ----------------
