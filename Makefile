@@ -123,12 +123,12 @@ $(eval $(call stage,5_1_global,global_place.tcl,$(OUT)/4_scan.odb,$(PLACE_SETTIN
 stitch: $(OUT)/5_1_stitch.odb
 
 STITCH_SETTINGS := SCAN_CHAINS SCAN_EXCLUDE SCAN_LOCKUP SCAN_OUTPUT_GATE SCAN_BRANCH_BUFFER SCAN_BRANCH_LENGTH \
-  MACRO_HALO
-export SCAN_CHAINS SCAN_LOCKUP SCAN_OUTPUT_GATE SCAN_BRANCH_BUFFER SCAN_BRANCH_LENGTH SCAN_LANE_MAP
+  SCAN_GATE_TILE MACRO_HALO
+export SCAN_CHAINS SCAN_LOCKUP SCAN_OUTPUT_GATE SCAN_BRANCH_BUFFER SCAN_BRANCH_LENGTH SCAN_GATE_TILE SCAN_LANE_MAP
 
 $(OUT)/5_1_stitch.stamp: $(OUT)/5_1_global.odb $(MACRO_LEF_FILES) $(MACRO_LIB_FILES) $(SCAN_LANE_MAP) FORCE | $(OUT)
 	@$(STAMP) $@ $(OUT)/5_1_global.odb $(MACRO_LEF_FILES) $(MACRO_LIB_FILES) $(SCAN_LANE_MAP) $(FLOW_DIR)/open.tcl \
-	  $(FLOW_DIR)/scan_stitch.tcl scripts/chain_map.py --settings '$(call settings,$(STITCH_SETTINGS))'
+	  $(FLOW_DIR)/scan_stitch.tcl scripts/scan_order.py scripts/chain_map.py --settings '$(call settings,$(STITCH_SETTINGS))'
 
 $(OUT)/5_1_stitch.odb $(OUT)/chains.json &: $(OUT)/5_1_stitch.stamp | $(REPORTS) $(LOGS)
 	STAGE_INPUT=$(abspath $(OUT)/5_1_global.odb) $(RUN_LAYOUT) $(FLOW_DIR)/scan_stitch.tcl 2>&1 | tee $(LOGS)/5_1_stitch.log

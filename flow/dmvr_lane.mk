@@ -45,12 +45,14 @@ SCAN_LOCKUP := DLLx1_ASAP7_75t_L
 SCAN_OUTPUT_GATE :=
 SCAN_LANE_MAP :=
 
-# Each band runs gate by gate, and a hop longer than 10 um gets a buffer
+# Each band runs in tiles of 5 um, each holding the flops of one clock gate,
+# the nearest tile next, and a hop longer than 10 um gets a buffer
 # beside its launching flop. At SS an SDFHx1 output slows by about 1 ps for
 # each um of wire that it drives, and the scan wire hangs on the functional
 # net of the flop.
 SCAN_BRANCH_BUFFER := BUFx2_ASAP7_75t_L
 SCAN_BRANCH_LENGTH := 10
+SCAN_GATE_TILE := 5
 
 # Clocks of the equivalence proof
 EQUIVALENCE_CLOCKS := clk

@@ -297,69 +297,6 @@ if {$::env(SCAN_LANE_MAP) eq ""} {
     error "no clock gate or clock port found behind [[$iterm getInst] getName]"
   }
 
-  # Order flops nearest first, starting from a point
-  proc nearest_first {flops x y} {
-    set ordered {}
-    while {[llength $flops] > 0} {
-      set best 0
-      set best_distance -1
-      set index 0
-      foreach flop $flops {
-        set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-        incr index
-      }
-      set flop [lindex $flops $best]
-      set flops [lreplace $flops $best $best]
-      lappend ordered $flop
-      set x [lindex $flop 1]
-      set y [lindex $flop 2]
-    }
-    return $ordered
-  }
-
-  # Reverse every run of flops whose reversal shortens the path, keeping
-  # the first and the last flop in place, until no reversal gains
-  proc untangle {flops} {
-    set count [llength $flops]
-    set xs {}
-    set ys {}
-    foreach flop $flops {
-      lappend xs [lindex $flop 1]
-      lappend ys [lindex $flop 2]
-    }
-    set changed 1
-    while {$changed} {
-      set changed 0
-      for {set i 0} {$i < $count - 3} {incr i} {
-        set ax [lindex $xs $i]
-        set ay [lindex $ys $i]
-        set bx [lindex $xs $i+1]
-        set by [lindex $ys $i+1]
-        for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
-          set cx [lindex $xs $j]
-          set cy [lindex $ys $j]
-          set dx [lindex $xs $j+1]
-          set dy [lindex $ys $j+1]
-          if {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy)
-              < abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy)} {
-            set first [expr {$i + 1}]
-            set xs [lreplace $xs $first $j {*}[lreverse [lrange $xs $first $j]]]
-            set ys [lreplace $ys $first $j {*}[lreverse [lrange $ys $first $j]]]
-            set flops [lreplace $flops $first $j {*}[lreverse [lrange $flops $first $j]]]
-            set bx $cx
-            set by $cy
-            set changed 1
-          }
-        }
-      }
-    }
-    return $flops
-  }
-
   # Drive a long scan hop from a buffer beside the launching flop, so that
   # the hop's wire loads the buffer and not the flop's functional net.
   # Returns the net that the buffer drives.
@@ -384,39 +321,51 @@ if {$::env(SCAN_LANE_MAP) eq ""} {
   set sorted [lsort -real -index 2 $flops]
   set count [llength $sorted]
   set first 0
-  set crossings 0
+  set bands {}
+  set order_input $::env(RESULTS_DIR)/scan_bands.txt
+  set out [open $order_input w]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$count / $chain_count + ($chain < $count % $chain_count)}]
     set band [lrange $sorted $first [expr {$first + $length - 1}]]
     incr first $length
-
-    # Group the band by clock gate. A hop between two gates parts the
-    # launch and capture clocks high in the tree and needs hold buffers in
-    # shift, so each group is run whole, nearest flop first from where the
-    # last one ended, and the groups follow their mean x from the west.
-    set groups [dict create]
-    foreach flop $band {
-      dict lappend groups [clock_gate [[lindex $flop 0] findITerm CLK]] $flop
-    }
-    set means {}
-    dict for {gate members} $groups {
-      set sum 0
-      foreach flop $members {
-        incr sum [lindex $flop 1]
-      }
-      lappend means [list $gate [expr {double($sum) / [llength $members]}]]
-    }
+    lappend bands $band
     set start [[$block findBTerm scan_in\[$chain\]] getBBox]
-    set x [$start xMin]
-    set y [$start yMin]
-    set ordered {}
-    foreach mean [lsort -real -index 1 $means] {
-      set run [untangle [nearest_first [dict get $groups [lindex $mean 0]] $x $y]]
-      lappend ordered {*}$run
-      set x [lindex $run end 1]
-      set y [lindex $run end 2]
+    puts $out "band $chain [$start xMin] [$start yMin]"
+    set index 0
+    foreach flop $band {
+      puts $out "flop $chain $index [lindex $flop 1] [lindex $flop 2] [clock_gate [[lindex $flop 0] findITerm CLK]]"
+      incr index
     }
-    incr crossings [expr {[dict size $groups] - 1}]
+  }
+  close $out
+
+  # Order each band in tiles of a clock gate's flops. A hop between two
+  # gates parts the launch and capture clocks high in the tree and needs
+  # hold buffers in shift, while a gate's flops run whole would sweep the
+  # ground of the gates among them again.
+  set order_output $::env(RESULTS_DIR)/scan_order.txt
+  puts [exec python3 scripts/scan_order.py $order_input --out $order_output \
+    --tile [expr {round($::env(SCAN_GATE_TILE) * $units)}]]
+  set orders [dict create]
+  set changes [dict create]
+  set file [open $order_output]
+  foreach line [split [read $file] "\n"] {
+    switch -- [lindex $line 0] {
+      order { dict set orders [lindex $line 1] [lrange $line 2 end] }
+      changes { dict set changes [lindex $line 1] [lindex $line 2] }
+    }
+  }
+  close $file
+
+  set crossings 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set band [lindex $bands $chain]
+    set length [llength $band]
+    if {![dict exists $orders $chain] || [llength [dict get $orders $chain]] != $length} {
+      error "no complete scan order for band $chain"
+    }
+    set ordered [lmap index [dict get $orders $chain] {lindex $band $index}]
+    incr crossings [dict get $changes $chain]
     lassign [stitch $ordered [[$block findBTerm scan_in\[$chain\]] getNet]] net clock
 
     # Buffer the hops that are longer than the branch length, the last one
@@ -437,7 +386,7 @@ if {$::env(SCAN_LANE_MAP) eq ""} {
 
     # End the segment in a lockup latch beside its scan output
     lockup $net $clock [$port xMin] [$port yMin] [release_port scan_out\[$chain\]]
-    puts "segment $chain: $length flops under [dict size $groups] clock gates, [expr {$branches - $buffered}] hops buffered"
+    puts "segment $chain: $length flops, [dict get $changes $chain] changes of clock gate, [expr {$branches - $buffered}] hops buffered"
   }
   puts "segments cross from gate to gate $crossings times, and $branches hops over $::env(SCAN_BRANCH_LENGTH) um are buffered"
 
