@@ -10,13 +10,14 @@ SYNTH_BLACKBOXES :=
 DONT_USE_CELLS += DFFASRHQNx1_*
 
 # Floorplan
-# The outline is sized from the first full synthesis so that cells, taps and
-# macros fill 54% of the core (runs/lane_outline.rst derives it).
-DIE_WIDTH := 158.382
+# The outline is sized from the frozen RTL's detailed placement so that
+# cells, taps and macros fill 54% of the core. The lane keeps its rows and
+# grows in width.
+DIE_WIDTH := 161.892
 DIE_HEIGHT := 138.24
 CORE_MARGIN := 0
 TARGET_UTILIZATION := 54
-UTILIZATION_TOLERANCE := 4
+UTILIZATION_TOLERANCE := 0.5
 MACRO_HALO := 2
 WINDOW_PAIR_GAP := 12
 WINDOW_ROW_OFFSET := 14

@@ -190,8 +190,8 @@ def check_utilization(layout, settings, checker):
     target = float(settings["TARGET_UTILIZATION"])
     tolerance = float(settings["UTILIZATION_TOLERANCE"])
     checker.report("utilization", abs(utilization - target) <= tolerance,
-                   f"{utilization:.1f}% of the core, cells and macros, "
-                   f"target {target:.0f}% +/- {tolerance:.0f}")
+                   f"{utilization:.2f}% of the core, cells and macros, "
+                   f"target {target:g}% +/- {tolerance:g} points")
 
 
 def check_halos(layout, settings, checker):
