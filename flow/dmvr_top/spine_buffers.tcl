@@ -134,10 +134,24 @@ proc plan_net {net from reach} {
       lappend groups [list $point [list $iterm]]
     }
   }
+  # A repeater takes only the loads that it brings at least half a pitch
+  # nearer. One moved out of a lane can fall back beside the last one, and
+  # the same loads would then be repeated without end.
   foreach group $groups {
     lassign $group point members
     set place [off_lanes $point]
-    plan_net [repeat $members $place] $place [expr {1.25 * $::pitch}]
+    set nearer {}
+    foreach iterm $members {
+      set pin [pin_point $iterm]
+      if {[route_length [route_of $place $pin]] + $::pitch / 2 <= [route_length [route_of $from $pin]]} {
+        lappend nearer $iterm
+      } else {
+        incr ::left_to_repair
+      }
+    }
+    if {[llength $nearer] > 0} {
+      plan_net [repeat $nearer $place] $place [expr {1.25 * $::pitch}]
+    }
   }
 }
 
@@ -294,6 +308,7 @@ if {[llength $removed] > 0} {
 
 # Repeat every spine net along its way at the pitch
 set repeaters 0
+set left_to_repair 0
 set planned 0
 foreach name [lsort -unique [spine_roots]] {
   set net [$block findNet $name]
@@ -303,4 +318,5 @@ foreach name [lsort -unique [spine_roots]] {
     start_net $net $from
   }
 }
-puts "spine_buffers: $repeaters repeaters of $repeater_cell every [expr {double($pitch) / $units}] um on $planned spine nets"
+puts "spine_buffers: $repeaters repeaters of $repeater_cell every [expr {double($pitch) / $units}] um on $planned spine nets,\
+  $left_to_repair loads left to repair"
