@@ -82,6 +82,9 @@ CLOCK_TRUNK_LAYERS := M5-M6
 # Hold delay cells, barred from logic by the dont-use list and freed for
 # hold repair alone
 HOLD_BUFFERS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# A hold cell further than this from its loads, in um, is moved beside them
+HOLD_CELL_REACH := 10
 SCAN_ENABLE := scan_en
 
 # Test ports that the functional constraints hold constant. Repair of slew,

@@ -19,6 +19,7 @@ set corners {slow fast}
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/report_timing.tcl
+source $::env(FLOW_DIR)/repair.tcl
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
 set round $::env(ECO_ROUND)
@@ -104,16 +105,17 @@ set count_before [llength [$block getInsts]]
 # routed again, as a new one has.
 global_route -congestion_report_file $::env(REPORTS_DIR)/7_3_eco_congestion.rpt
 global_route -start_incremental
-unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
 if {$setup_miss} {
   repair_timing -setup -setup_margin $setup_margin
 }
 # Pad the ends under the aim, with the options that keep the repair off the
 # ends that meet it
 if {$hold_miss} {
+  unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
   repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_OPTIONS) -max_buffer_percent 20
+  set_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
+  place_hold_cells
 }
-set_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_3_eco_congestion.rpt
