@@ -331,7 +331,8 @@ signoff:
 
 include tools/sim.mk
 
-.PHONY: check-all check-reset-x check-bist check-scan-shift check-vt check-ir-sum check-flat-timing check-clock-slew ir-report
+.PHONY: check-all check-reset-x check-bist check-scan-shift check-vt check-ir-sum check-flat-timing check-clock-slew \
+  check-chain-map ir-report
 
 CHECKS_OUT ?= $(BUILD)/checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -382,7 +383,7 @@ BIST_SOURCES = $(GATE_SOURCES) -f tests/gate/fault_models.f
 CHAIN_MAP ?= $(BUILD)/dmvr_top/chains.json
 LANE_CHAIN_MAP ?= $(BUILD)/dmvr_lane/chains.json
 
-check-all: check-reset-x check-bist check-scan-shift check-vt check-ir-sum check-flat-timing check-clock-slew
+check-all: check-reset-x check-bist check-scan-shift check-vt check-ir-sum check-flat-timing check-clock-slew check-chain-map
 
 $(CELL_MODELS) &: scripts/checks/cell_models.py
 	python3 scripts/checks/cell_models.py --out $(CHECKS_OUT)/cells
@@ -415,6 +416,12 @@ check-scan-shift: $(CELL_MODELS)
 	  --out $(CHECKS_OUT)/scan -- \
 	  $(RUN_SIM) $(CHECKS_OUT)/scan/shift.log dmvr_scan_shift_tb $(SIM_NETLIST_FLAGS) $(TOP_GATES) $(LANE_GATES) $(CELL_MODELS) \
 	  -f tests/gate/macro_models.f tests/gate/dmvr_scan_shift_tb.sv
+
+# Chain lengths and order against a nearest-neighbour order, on both routed levels
+check-chain-map:
+	mkdir -p $(CHECKS_OUT)/chains
+	python3 scripts/chain_report.py --lane $(BUILD)/dmvr_lane --top $(BUILD)/dmvr_top --out $(CHECKS_OUT)/chains \
+	  --lef $(CELL_LEF_FILES) $(filter-out %/dmvr_lane.lef,$(MACRO_LEF_FILES)) $(BUILD)/dmvr_lane/dmvr_lane.lef
 
 check-vt:
 	python3 scripts/checks/check_vt.py --limit 35 $(VT_INPUTS)
