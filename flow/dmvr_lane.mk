@@ -82,7 +82,7 @@ ROUTE_SLEW_MARGIN := 0
 ECO_HOLD_MARGIN := 9.5
 
 # Picture width in pixels, enough for single cells to show
-IMAGE_WIDTH := 640
+IMAGE_WIDTH := 660
 
 # Equivalence
 # Prove the detail-placed netlist, chains included, with scan held off and the
