@@ -512,15 +512,19 @@ check read it.
 Each lane has 16 segments. Its flip-flops are cut into 16 bands from south to
 north, and each band ends in a lockup latch that opens on the low phase of
 ``clk``, beside its ``scan_out`` pin. The lane's 13,493 flip-flops give
-segments of 843 or 844. Inside a band the flip-flops are grouped by the clock
-gate behind their clock pin, the ungated ones forming one more group, and
-the groups follow each other by their mean x from the west. Each group runs
-nearest flip-flop first from where the last one ended, and runs whose
-reversal shortens the group's path are reversed. A hop between two gates
-parts the launch and capture clocks high in the tree and needs hold buffers
-in shift, so the lane's segments cross gates only 299 times. A hop longer
-than 10 um gets a BUFx2 beside its launching flip-flop, because the scan
-wire hangs on the flip-flop's functional output.
+segments of 843 or 844. Inside a band each clock gate's flip-flops, the
+ungated ones counting as one more gate, are cut into tiles of 5 um
+(``SCAN_GATE_TILE``). The stitcher runs one tile at a time, nearest flip-flop
+first. The next tile is the one whose nearest flip-flop lies closest to where
+the last tile ended, plus a penalty of two tiles' sides for a change of gate,
+so that a gate's tiles still run together where they touch. The whole segment
+is then untangled: a stretch whose reversal shortens the path is reversed,
+unless that adds a change of gate at its two ends (``scripts/scan_order.py``).
+A hop between two gates parts the launch and capture clocks high in the tree
+and needs hold buffers in shift, so the number of gate changes is kept low
+(490 in ``lane-13``) while each segment keeps to placement order. A hop
+longer than 10 um gets a BUFx2 beside its launching flip-flop, because the
+scan wire hangs on the flip-flop's functional output.
 
 The top has 16 chains from ``scan_in`` to ``scan_out``. Chain n starts with a
 share of the top's flip-flops and ends the share in a lockup latch beside the
@@ -586,35 +590,19 @@ partitions are listed apart and not judged. The top's own share of every
 chain is held to the same bound on its own. Its order ends at the first
 lane's pin, so a group that spreads on both sides of that pin reads above
 1.0, and a shorter order than the greedy one reads below it. On
-``top-9`` and ``lane-10`` the chains are 0.014% apart in length and the
-top's shares read 0.81 to 1.13, but the lane's segments read 1.04 to 1.74
-and the whole chains up to 1.66, so the chain map fails. Grouping a band by
-clock gate runs gates whose flip-flops lie among each other one after
-another: in segment 8 the 13 entries of the row store, about 11 flip-flops
-each between x = 119 and 157 um, are swept 13 times. The plain
-nearest-neighbour order would change gate 4,393 times against 299. On
-``lane-7``, stitched by location alone, the segments read up to 1.43. A
-later order (branch ``scan-tiles``, not in release 1.1) runs each gate in
-tiles of 5 um, nearest tile first with a penalty for a change of gate, and
-untangles each segment without adding a change of gate; on trial
-``lane-12`` the segments read at most 1.33 with 466 gate changes and 791
-shift hold buffers (``runs/scan_tiles.rst``).
+``top-11`` and ``lane-13`` the chains are 0.014% apart in length, the
+lane's segments read 1.01 to 1.39 and the top's shares 0.79 to 1.11, and the
+whole chains read at most 1.35. ``make check-all`` runs the same report
+(``make check-chain-map``), so ``make signoff`` fails where it fails.
 
-The scan shift check (``make check-scan-shift``) holds the chains in both
-final netlists to the stitched maps and shifts all 16 chains at 10 ns. Each
-chain takes a flush, a walking one that must leave every lockup latch and
-``scan_out`` in the cycle its position gives, and one capture edge. On the
-final netlists of ``top-9`` and ``lane-10`` it passes with no wrong bit,
-with all 145 latches probed and the capture of 12,973 flip-flops predicted
-(``runs/signoff_gaps.rst``).
-
-The register files' internal logic is tested by BIST. To keep the logic on
-both sides of a macro testable by scan, each RAM wrapper returns, in
-``test_mode``, the write-data input in place of the macro's read data (R12).
-Scan then controls the filter logic behind the macro from the input capture
-registers and observes the logic that feeds the macro's write data. The
-bypass multiplexer lies inside the macro read budget and is timed in
-``capture``.
+Release 1.1 ran each gate's flip-flops of a band whole, the gates one after
+another by their mean x. Gates whose flip-flops lie among each other then
+sweep the same ground again, and on ``lane-10`` the segments read up to 1.74
+(in segment 8 the 13 entries of the row store, about 11 flip-flops each
+between x = 119 and 157 um, were swept 13 times). The plain
+nearest-neighbour order would change gate 4,393 times against 299. The tiles
+bring the segments to placement order for 490 gate changes
+(``runs/release_1_2.rst``).
 
 Floorplan
 ---------
@@ -623,72 +611,63 @@ Lane outline
 ~~~~~~~~~~~~
 
 The lane is a rectangle at 54% utilization, counting every placed cell and
-the macros against the core. Its area was set from the first synthesis of
-the complete lane at P = 2 and the placement of run ``lane-2``, with areas as
-the placer counts them (``runs/lane_outline.rst``).
+the macros against the core, and the floorplan check holds the detail-placed
+lane to it within 0.5 points. The outline is derived from the frozen RTL
+(96594a5) at detailed placement, with areas as the placer counts them.
 
 ================================================== ============
 Part                                               Area (um2)
 ================================================== ============
-standard cells after synthesis                     7,845
-cells and taps after the scan swap                 8,896
-cells and taps after placement and repair          9,123
+cells, taps and port buffers of ``lane-10``        9,440
 macros (8 x 8.36 x 33.6, 4 x 6.08 x 16.8 um)       2,656
-core needed at 54%                                 21,813
+placed in all                                      12,096
+core needed at 54%                                 22,400
 ================================================== ============
 
 The height must be a multiple of 2.16 um, so that the row edges and the M4
 tracks meet the flush macro rows, and the width a whole number of 0.054 um
-sites. The outline keeps an aspect of about 1.14 and is 158.382 x 138.240 um
-(21,895 um2). The flow's settings (``flow/dmvr_lane.mk``) hold it, and the
-floorplan check holds the detail-placed lane to 54% with a tolerance of 4
-points.
+sites. Three ways to reach 54% were weighed:
+
+* A wider lane keeps its 64 rows, the macro rows and the top's height. Each
+  um of lane width costs 2 um of top width, because two lanes stand side by
+  side, and the top's grid, spines and chain order follow by query.
+* A taller lane costs 4 um of top height for each um, since four lanes
+  stand in a column, and the next step of 2.16 um gives 54.4%, near the edge
+  of the band.
+* Cell area recovered at the present outline would need 1.2 points (about
+  270 um2) of cells taken out on frozen RTL, where repair's buffers and the
+  scan swap are the only freedom, and would cost setup slack.
+
+The lane is therefore widened by 3.51 um to 161.892 x 138.240 um (2,998
+sites, 22,380 um2), within the die goal of 22,500 um2. The extra width falls
+in the datapath band between the window pairs and the original column. On
+``lane-13`` the detail-placed lane stands at 54.04% (51,680 cells) and the
+routed one at 55.3% (54,393 cells).
 
 ================ ============ =================================================
 Run              Utilization  Stage
 ================ ============ =================================================
-``lane-2``       53.8%        detailed placement, RTL 67ecd7e
+``lane-2``       53.8%        detailed placement, RTL 67ecd7e, 158.382 um wide
 ``lane-3``       54.9%        detailed placement, RTL b1f2954
-``lane-5``       55.1%        detailed placement, RTL 96594a5
-``lane-5``       58.2%        routed, after the clock tree and hold repair
-``lane-6``       55.1%        detailed placement, RTL 96594a5, denser grid
-``lane-6``       58.2%        routed
-``lane-7``       55.2%        detailed placement, RTL 96594a5, 75 ps clock
-                              slew limit
+``lane-7``       55.2%        detailed placement, RTL 96594a5 (release 1.0)
 ``lane-7``       57.8%        routed
-``lane-8``       55.2%        detailed placement, chains stitched gate by gate
-``lane-8``       56.6%        routed
-``lane-10``      55.2%        detailed placement, 25 ps minimum input delay,
-                              repair with the test ports free
+``lane-10``      55.2%        detailed placement (release 1.1)
 ``lane-10``      56.4%        routed
+``lane-13``      54.0%        detailed placement, 161.892 um wide (release 1.2)
+``lane-13``      55.3%        routed
 ================ ============ =================================================
 
-The 54% is the placed utilization from which the outline was set, and the
-floorplan check judges the lane after detailed placement. Run ``lane-7`` has
-51,582 cells at 55.2% there and 59,013 cells at 57.8% when routed, so the
-routed lane also lies within the band. Its clock tree and repair added 7,773
-cells (565 um2), 4,997 of them hold buffers for shift on scan hops between
-flip-flops under different clock gates, because the chains ran each band west
-to east by location alone (``runs/lane_growth.rst``). Port buffers are not
-among the added cells, because detailed placement adds them (798) and the
-placed figure counts them. Run ``lane-8`` stitches each band gate by gate and
-bounds the lane's clock skew at 32 ps. It has 51,847 cells at 55.2% after
-detailed placement and 54,643 cells at 56.6% when routed, with 545 clock
-buffers and 521 hold buffers for shift (``runs/lane_scan_order.rst``). Run
-``lane-10`` has the same 51,847 placed cells and 54,047 routed cells at
-56.4%, with 504 hold buffers for shift. The die of 21,894.7 um2 meets the
-locked goal of at most 21,900 um2.
+Releases 1.0 and 1.1 kept the outline of 158.382 x 138.240 um (21,895 um2),
+which had been set from the placement of ``lane-2`` before the RTL grew, and
+their placed lanes stood at 55.2%. With the floorplan check's old tolerance
+of 4 points they passed; at 0.5 points the check fails on release 1.1's
+placed lane at 55.25%. The first outline of 130.032 x 114.48 um was sized
+before any synthesis and would have been filled to about 78%.
 
-The placed lane stays 1.2 points above 54%. The RTL grew after the outline
-was set (``lane-2`` at 53.8%, ``lane-3`` at 54.9% on the next RTL), the
-globally placed lane with its scan flip-flops and taps already stands at
-54.7%, and stitching and detailed placement add the 267 scan branch
-buffers, the 798 port buffers and repair's buffers. At 54% the placed cells and macros (12,096 um2)
-would need a core of about 22,400 um2, over the locked die goal, and the RTL
-is frozen, so the outline stays.
-
-The first outline of 130.032 x 114.48 um was sized before any synthesis and
-would have been filled to about 78%.
+The routed lane has 2,713 more cells than the placed one, most of them clock
+buffers and hold buffers. Port buffers are not among them, because detailed
+placement adds them and the placed figure counts them
+(``runs/release_1_2.rst`` counts them by kind).
 
 The four L0 window macros stand along the north edge and the four L1 macros
 along the south edge, flush with the core, as two back-to-back pairs per row
@@ -726,13 +705,14 @@ north margin             5.4 um
 
 The width is then 40 + 2 W + 40 + 24 um and the height 30 + 4 H + 2 x 10.8 +
 40 + 5.4 um for a lane of W x H, each step rounded up to the placement grid.
-With the lane of 158.382 x 138.240 um the top is 423.360 x 652.320 um
-(0.276 mm2, ``runs/top_trial.rst``), and its core of 276,166 um2 meets the
-locked goal of at most 276,200 um2. The snapping makes the west spine
-41.472 um, the central spine 40.338 um, the east spine 24.786 um, the
-horizontal spine 41.04 um and the north margin 6.48 um. The channels stay at
-10.8 um, and the lanes cover 63% of the die. Every 1.728 um of lane width
-adds 3.456 um to the top's width.
+With the lane of 161.892 x 138.240 um the top is 430.272 x 652.320 um
+(0.281 mm2), and its core of 280,675 um2 meets the locked goal of at most
+281,900 um2. The snapping makes the west spine 41.472 um, the central spine
+40.284 um, the east spine 24.732 um, the horizontal spine 41.04 um and the
+north margin 6.48 um. The channels stay at 10.8 um, and the lanes cover 63%
+of the die. Every 1.728 um of lane width adds 3.456 um to the top's width.
+Releases 1.0 and 1.1, with the lane of 158.382 um, had a top of 423.360 x
+652.320 um (276,166 um2, ``runs/top_trial.rst``).
 
 The spine widths are sized for the buses. The vertical layers M5 and M7 give
 36.4 tracks per um, and the horizontal layers M4 and M6 the same, so a 40 um

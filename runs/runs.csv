@@ -50,3 +50,6 @@ release-1.1,dmvr_top,8_final,66.3,0.0,0.0,13.1,0,0,28721,5.1,4734.1,65.1,423.360
 lane-11,dmvr_lane,8_final,31.4,0.0,0.0,9.8,,,54380,8.8,9692.0,56.4,158.382 x 138.240,96594a5,trial on branch scan-tiles: each gate's flops in 5 um tiles without the whole-segment untangling; 472 gate changes and 717 shift hold buffers; scan order 1.55 times a nearest-neighbour order at worst (scratch measure of the chain map's); dropped (route reports overwritten by lane-12)
 lane-12,dmvr_lane,8_final,36.8,0.0,0.0,9.7,0,0,54313,10.7,9698.3,56.4,158.382 x 138.240,96594a5,trial on branch scan-tiles (commit 4f540e2): 5 um tiles and the segment untangled without new gate changes; chain map passes at 1.33; 466 gate changes and 791 shift hold buffers; sign-off timing and power parts: setup +42.8 ps hold +9.4 ps power 55.61 mW; not in release 1.1
 top-10,dmvr_top,8_final,28.9,0.0,0.0,13.0,0,0,29276,1.3,5096.8,65.3,423.360 x 652.320,96594a5,trial on branch scan-tiles (commit 4f540e2) on the views of lane-12 with the spine planner's depth bounded; 5895 spine repeaters and 4556 func hold buffers; sign-off parts: slack passes with hold +11.3 ps at FF and setup +20.7 ps at a lockup latch; electrical fails on four pins behind hold buffer hold25164 (390.5 ps against 320 ps at SS); not in release 1.1
+lane-13,dmvr_lane,8_final,32.8,0.0,0.0,9.6,0,0,54393,8.6,9726.9,55.3,161.892 x 138.240,96594a5,lane widened for 54% placed utilization (54.04%) and scan bands stitched in 5 um tiles of each clock gate (commit 0886fa2); 490 gate changes and 749 shift hold buffers; chain map passes with segments at most 1.39 times a nearest-neighbour order
+top-11,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,40466,15.2,4901.4,65.5,430.272 x 652.320,96594a5,first top on the views of lane-13 with hold cells placed beside their loads; two shift hold ends could not be padded and hold repair handed the shift pass's setup misses (scan_en to the pclk scan enables under the functional 943 ps APB bound) to setup repair which added 16415 buffers; dropped
+top-12,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,28648,4.9,4719.5,65.5,430.272 x 652.320,96594a5,top-11 with the shift pass of hold repair timed on the shift constraints alone (commit 0886fa2); 15205 cells added after the scan swap; no hold cell further than 10 um from its loads; chain map passes with the top's shares at 0.79 to 1.11
