@@ -128,10 +128,11 @@ the TAP directly and needs no clock.
 Pins
 ----
 
-The top is 423.360 x 652.320 um. Signal pins stand on one edge each, placed
-in the order below on every third (west), fourth (east) or eighth (south)
-track of their layer and centred on the horizontal spine or on the south
-edge. The figures come from the layouts of ``lane-7`` and ``top-7``.
+The top is 430.272 x 652.320 um and the lane 161.892 x 138.240 um. Signal
+pins stand on one edge each, placed in the order below on every third
+(west), fourth (east) or eighth (south) track of their layer and centred on
+the horizontal spine or on the south edge. The figures come from the
+layouts of ``lane-13`` and ``top-12``.
 
 ======== ====== ====== ===== ================== ==================================================
 Level    Edge   Layer  Pins  Span (um)          Order
@@ -141,7 +142,7 @@ top      west   M4     675   y 289.0 to 386.0   north to south: ``win_data[511:2
                                                 ``win_data[255:0]``, ``org_data[159:0]``
 top      east   M4     210   y 317.4 to 357.6   north to south: ``res_valid``, ``res_last``,
                                                 ``res_data[159:0]``, ``res_info[47:0]``
-top      south  M5     123   x 188.3 to 235.1   west to east: ``rst_n``, ``pclk``, ``presetn``,
+top      south  M5     123   x 191.7 to 238.6   west to east: ``rst_n``, ``pclk``, ``presetn``,
                                                 APB, ``tck``, ``trst_n``, ``tms``, ``tdi``,
                                                 ``tdo``, ``scan_en``, ``test_mode``,
                                                 ``scan_in[15:0]``, ``scan_out[15:0]``
@@ -160,10 +161,12 @@ Power
 -----
 
 The block has one supply, VDD, with VSS. Its supply pins are the M9 straps
-of its mesh, 2 um wide, 53 of each rail, one of each rail every 8 um. The
-bumps are on a 50 um pitch for each rail, VDD at (25 + 50 i, 25 + 50 j) um and
-VSS offset by half a pitch to (50 + 50 i, 50 + 50 j) um in the block's
-coordinates, 8 columns by 13 rows of each. The grid step writes the points at
+of its mesh, 2 um wide, 53 of VDD and 54 of VSS, one of each rail every 8
+um. The bumps are on a 50 um pitch for each rail, VDD at (25 + 50 i, 25 + 50
+j) um and VSS offset by half a pitch to (50 + 50 i, 50 + 50 j) um in the
+block's coordinates, 9 columns of VDD and 8 of VSS by 13 rows. The ninth
+VDD column, at x = 425 um, overhangs the east edge and meets one strap. The
+grid step writes the points at
 which each bump's 16 um pad meets the M9 straps of its rail
 (``flow/dmvr_top/power_sources.toml``), and sign-off feeds the grid there.
 Your bump map must place the bumps on these sites, or the IR figures below no

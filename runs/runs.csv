@@ -53,3 +53,5 @@ top-10,dmvr_top,8_final,28.9,0.0,0.0,13.0,0,0,29276,1.3,5096.8,65.3,423.360 x 65
 lane-13,dmvr_lane,8_final,32.8,0.0,0.0,9.6,0,0,54393,8.6,9726.9,55.3,161.892 x 138.240,96594a5,lane widened for 54% placed utilization (54.04%) and scan bands stitched in 5 um tiles of each clock gate (commit 0886fa2); 490 gate changes and 749 shift hold buffers; chain map passes with segments at most 1.39 times a nearest-neighbour order
 top-11,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,40466,15.2,4901.4,65.5,430.272 x 652.320,96594a5,first top on the views of lane-13 with hold cells placed beside their loads; two shift hold ends could not be padded and hold repair handed the shift pass's setup misses (scan_en to the pclk scan enables under the functional 943 ps APB bound) to setup repair which added 16415 buffers; dropped
 top-12,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,28648,4.9,4719.5,65.5,430.272 x 652.320,96594a5,top-11 with the shift pass of hold repair timed on the shift constraints alone (commit 0886fa2); 15205 cells added after the scan swap; no hold cell further than 10 um from its loads; chain map passes with the top's shares at 0.79 to 1.11
+record-1.2,dmvr_lane,8_final,32.8,0.0,0.0,9.6,0,0,54393,8.6,9726.9,55.3,161.892 x 138.240,96594a5,make signoff (--record) from a clean checkout of 0886fa2; final DEF equal to lane-13; sign-off PASS with setup +42.6 ps hold +9.2 ps power 55.70 mW; figures written to runs/signoff.csv
+record-1.2,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,28648,4.9,4719.5,65.5,430.272 x 652.320,96594a5,make signoff (--record) from a clean checkout of 0886fa2; final DEF equal to top-12; sign-off PASS with hold +12.4 ps at FF and power 471.95 mW; every own check of make check-all passes with the chain map; 164 minutes

@@ -2,31 +2,31 @@ name,figure,value
 dmvr_lane,bench_interval_cycles,32
 dmvr_lane,bench_latency_cycles,282
 dmvr_lane,bench_latency_spread_cycles,0
-dmvr_lane,cell_area_um2,9580.72
-dmvr_lane,core_area_um2,21894.7
-dmvr_lane,die_area_um2,21894.7
+dmvr_lane,cell_area_um2,9617.27
+dmvr_lane,core_area_um2,22380
+dmvr_lane,die_area_um2,22380
 dmvr_lane,excepted_endpoints,0
 dmvr_lane,exceptions,9
-dmvr_lane,hold_slack_ns,0.008952
+dmvr_lane,hold_slack_ns,0.00918
 dmvr_lane,period_ns,0.943
-dmvr_lane,power_mw,55.5913
-dmvr_lane,setup_slack_ns,0.042866
+dmvr_lane,power_mw,55.6991
+dmvr_lane,setup_slack_ns,0.042585
 dmvr_lane,synth_cells,48325
 dmvr_lane,timed_endpoints,126324
-dmvr_lane,wire_length_um,356103
+dmvr_lane,wire_length_um,353106
 dmvr_top,bench_interval_cycles,32
 dmvr_top,bench_latency_cycles,282
 dmvr_top,bench_latency_spread_cycles,0
-dmvr_top,cell_area_um2,4212.03
-dmvr_top,core_area_um2,276166
-dmvr_top,die_area_um2,276166
+dmvr_top,cell_area_um2,4192.81
+dmvr_top,core_area_um2,280675
+dmvr_top,die_area_um2,280675
 dmvr_top,excepted_endpoints,3086
 dmvr_top,exceptions,24
-dmvr_top,hold_slack_ns,0.007602
+dmvr_top,hold_slack_ns,0.012359
 dmvr_top,max_delays_ns,10.943
 dmvr_top,period_ns,0.943
-dmvr_top,power_mw,471.094
-dmvr_top,setup_slack_ns,0.031301
-dmvr_top,synth_cells,13454
+dmvr_top,power_mw,471.948
+dmvr_top,setup_slack_ns,0
+dmvr_top,synth_cells,13460
 dmvr_top,timed_endpoints,71342
-dmvr_top,wire_length_um,1.39267e+06
+dmvr_top,wire_length_um,1.40409e+06
