@@ -171,3 +171,141 @@ flow setup and hold             +66.3, +13.1 ps    -0.0, +13.1 ps
 
 The flow's setup figure of the top ends at a lockup latch that borrows, as
 on ``top-8`` and the tops before it.
+
+Record run
+----------
+
+A fresh clone of commit 0886fa2, with ``build/`` a link to an empty folder,
+ran::
+
+    make signoff SIGNOFF_RUN_JOBS=11
+
+It rebuilt both levels from the RTL to GDS, ran the whole sign-off of each
+level with ``--record``, ran every own check on the final netlists, the
+chain map among them, and wrote the hand-off views. Its last line was ``PASS
+signoff``. The final DEFs equal those of ``lane-13`` and ``top-12`` byte for
+byte. The landing checks ran beside it on the same machine for their first
+17 minutes.
+
+================================ ==================== =========
+Step                             Ended (UTC)          Minutes
+================================ ==================== =========
+start                            2026-12-26 00:16:14
+lane to GDS and its views        00:20:23             4.2
+top to GDS, on the lane's views  00:33:37             13.2
+lane's sign-off, beside the      00:50:10             29.8
+top's layout
+top's sign-off                   02:50:39             120.5
+own checks and hand-off views    03:00:06             9.5
+================================ ==================== =========
+
+.. code-block:: text
+
+   SIGNOFF PASS dmvr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=9617.3 wire_length_um=3.5311e+05 power_mw=55.699 period_ns=0.943 setup_slack_ns=0.042585 hold_slack_ns=0.00918 timed_endpoints=1.2632e+05 exceptions=9 excepted_endpoints=0
+   SIGNOFF PASS dmvr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... cell_area_um2=4192.8 wire_length_um=1.4041e+06 power_mw=471.95 period_ns=0.943 setup_slack_ns=0 hold_slack_ns=0.012359 timed_endpoints=71342 exceptions=24 excepted_endpoints=3086 max_delays_ns=10.943
+
+A few of the top's lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2776 s
+   PASS  power        5 of 5 items passed, 4348 s
+   PASS  electrical   25 of 25 items passed, 4521 s
+   PASS  slack        84 of 84 items passed, 4522 s
+   PASS  ir           2 of 2 items passed, 5836 s
+   PASS  clocks       44 of 44 items passed, 6700 s
+
+The electrical check passes on the top, where trial ``top-10`` failed on
+four pins. Hold at FF reads +12.4 ps in all four modes (+7.6 ps on
+``top-9``). The flow's timer, given sign-off's FF parasitics of the same
+layout, reads +12.4 ps in ``func`` where the flow's own extraction reads
++13.1 ps, so on this tree the extraction gap is 0.7 ps (5.5 ps on
+``top-9``). The top's hold stands above the 7.5 ps target, so the
+extractions were not traced further and ``ECO_HOLD_MARGIN`` stays at 13 ps.
+The DRC deck ran on sampled windows, 48 of the lane's 238 and 581 of the
+top's 2,904.
+
+The own checks (``make -k check-all``) passed on the netlists and parasitics
+that sign-off wrote:
+
+.. code-block:: text
+
+   PASS check-reset-x
+   PASS check-bist
+   check-scan-shift: 16 chains of 7077 to 7078 flops (0.01% apart), 113242 in all, 145 lockup latches
+   PASS check-scan-shift
+   check-vt: dmvr_lane: SLVT 8.57% of cells (at most 35%) pass
+   check-vt: dmvr_top: SLVT 4.87% of cells (at most 35%) pass
+   VDD      signed off    0.184    0.970        1.442     3.00 pass
+   VSS      signed off    0.165    1.114        1.599     3.00 pass
+   func     SS        0.0000    0.0387    0.0253      0.000      0.000     0.0370  hold_out_of/u_lane_2 (26 s) pass
+   func     FF        0.1625    0.3093    0.0092      0.000      0.000     0.0230  hold_into/u_lane_5 (24 s) pass
+   check-clock-slew: dmvr_top func SS: 114510 clock pins, 0 over the limit, least margin 0.0138 ns at u_lane_0/u_final.u_row_l1.row[13][0]$_DFF_P_/CLK (clk) (23 s) pass
+   PASS chain_report: lengths 0.014% apart, scan wire at most 1.39 times a nearest-neighbour order, the top's own share at most 1.11
+
+Flat timing reads +38.7 ps of setup at flip-flops past the lockup latches
+and +9.2 ps of hold at FF, in all four modes. The IR report
+(``runs/ir_report.rst``) and the chain map (``doc/chains``) were
+regenerated from these layouts.
+
+Before and after, sign-off
+--------------------------
+
+Release 1.1's figures are those of its record run (``record-1.1``), which
+its release run matched.
+
+========================== ==================== ====================
+Figure                     1.1 (``record-1.1``) 1.2 (``record-1.2``)
+========================== ==================== ====================
+lane outline (um2)         21,894.7             22,380
+top outline (um2)          276,166              280,675
+lane placed utilization    55.25%               54.04%
+lane routed utilization    56.4%                55.3%
+lane routed cells          54,047               54,393
+lane shift hold buffers    504 (+22 both)       749 (+34 both)
+top's added cells          15,390               15,205
+lane setup, SS             +42.9 ps             +42.6 ps
+top setup past the latches +42.6 ps             +38.7 ps
+lane hold, FF              +9.0 ps              +9.2 ps
+top hold, FF               +7.6 ps              +12.4 ps
+flat hold, FF              +7.5 ps              +9.2 ps
+clock-path slew, SS        58.3 ps              61.2 ps
+lane power (TT, estimate)  55.59 mW             55.70 mW
+whole power (TT, estimate) 471.09 mW            471.95 mW
+summed IR, VDD and VSS     1.89%, 2.00%         1.44%, 1.60%
+lane IR, VDD and VSS       0.22%, 0.20%         0.18%, 0.17%
+top IR, VDD and VSS        1.29%, 1.40%         0.97%, 1.11%
+lane scan wire, routed     26,607 um            23,125 um
+chain map, lane segments   1.74 (fails)         1.39 (passes)
+chain map, top shares      0.81 to 1.13         0.79 to 1.11
+SLVT, lane and top         10.62%, 5.14%        8.57%, 4.87%
+make signoff               193 min              164 min
+========================== ==================== ====================
+
+Setup and hold by mode, from sign-off's timing reports of ``record-1.2``
+(ps, setup at SS, hold at SS and FF):
+
+========= =============== ============== ============= =============== ============== =============
+Mode      Lane setup      Lane hold SS   Lane hold FF  Top setup       Top hold SS    Top hold FF
+========= =============== ============== ============= =============== ============== =============
+func      +42.6           +9.4           +9.2          0 (latch)       +32.5          +12.4
+shift     +876.5          +9.4           +9.2          +722.0          +32.5          +12.4
+capture   +42.6           +9.4           +9.2          0 (latch)       +32.5          +12.4
+bist      +42.6           +9.4           +9.2          0 (latch)       +33.5          +12.4
+========= =============== ============== ============= =============== ============== =============
+
+The top's setup of 0 ps ends at a lockup latch that borrows; past the
+latches the flat check reads +38.7 ps.
+
+Every target of the release is met. The lane's workload power rises by
+0.11 mW and the whole design's by 0.86 mW, about eight times the lane's
+rise. The routed lane has 346 more cells, most of them hold buffers for
+shift (245 more, for 191 more changes of clock gate) and for function (180
+more), against 189 fewer scan branch buffers and 3,482 um less scan wire.
+The static IR drop falls at both levels. The cause was not traced; the
+lane's cells now spread over 2% more area, and the top's worst point lies
+at slew buffers beside the west spine (``load_slew18427``, 6.79 mV). The
+top's setup past the latches falls by 3.9 ps and stays 3.7 ps above its
+target.
