@@ -273,3 +273,85 @@ These items stay open, with their reasons:
 * Power, IR and the timing of paths through the register files rest on
   their typical-only Liberty and are estimates. The BIST and scan
   simulations on the final netlists are zero delay.
+
+Release 1.2
+-----------
+
+Release 1.2 stays on the frozen RTL and changes the layout of both levels.
+The lane is widened to 161.892 um so that it is placed at 54%, its scan
+bands are stitched in 5 um tiles of each clock gate's flip-flops so that the
+chains run in placement order, hold repair leaves no delay cell far from
+its loads, and the shift pass of hold repair is timed on the shift
+constraints alone. The chain map now runs inside ``make check-all``, so
+``make signoff`` fails where the chain order fails.
+
+A ``make signoff`` with ``--record`` from a clean checkout of commit 0886fa2
+(run ``record-1.2``) rebuilt both levels to GDS, gave SIGNOFF PASS at
+``dmvr_lane`` and ``dmvr_top`` (sign-off 1.6d), passed every own check, the
+chain map included, and wrote the hand-off views, in 164 minutes. Its
+layouts are those of runs ``lane-13`` and ``top-12``
+(``runs/release_1_2.rst``).
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+============================ ================== ============= =============
+Figure                       Target             Release 1.1   Release 1.2
+============================ ================== ============= =============
+lane placed utilization      54% within 0.5     55.2%         54.04%
+lane outline                 at most 22,500 um2 21,894.7 um2  22,380 um2
+top outline                  at most 281,900    276,166 um2   280,675 um2
+                             um2
+plain channels               at most 12 um      10.8 um       10.8 um
+lane routed cells            at most 55,000     54,047        54,393
+lane hold buffers for shift  at most 1,000      504           749
+top's added cells            at most 15,390     15,390        15,205
+lane setup, sign-off         at least +35 ps    +42.9 ps      +42.6 ps
+top setup past the latches   at least +35 ps    +42.6 ps      +38.7 ps
+lane hold, every mode        at least +7.5 ps   +9.0 ps       +9.2 ps
+top hold, every mode         at least +7.5 ps   +7.6 ps       +12.4 ps
+flat timing, hold at FF      passes             +7.5 ps       +9.2 ps
+clock-path slew at SS        75 ps              58.3 ps       61.2 ps
+summed IR drop, VDD, VSS     3% at 1.25 times   1.89%, 2.00%  1.44%, 1.60%
+lane power on the workload   reported           55.59 mW      55.70 mW
+whole power on the workload  reported           471.09 mW     471.95 mW
+lane segments, chain map     1.5 of nearest     1.74, fails   1.39
+top shares of the chains     1.5 of nearest     0.81 to 1.13  0.79 to 1.11
+scan, BIST, Vt, reset-x      pass               pass          pass
+============================ ================== ============= =============
+
+Every target of the release is met. The power rises by 0.11 mW a lane,
+with 245 more hold buffers for shift for 191 more changes of clock gate
+and 180 more for function, against 189 fewer scan branch buffers and
+3,482 um less scan wire. The top's hold at FF rises to +12.4 ps; on this
+tree sign-off's extraction reads it 0.7 ps below the flow's, where release
+1.1's tree had 5.5 ps.
+
+Closed in release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+* the lane placed at 54.04% in an outline derived from the frozen RTL, and
+  the floorplan check held to 0.5 points
+* the lane's chains in placement order, and the chain map in
+  ``make check-all`` and so in ``make signoff``
+* hold cells moved beside their loads, and delay cells freed for hold
+  repair alone in the ECO stage
+* the shift pass of hold repair timed without the functional clocks'
+  exceptions
+* the spine planner bounded
+* one ``make signoff`` with ``--record`` from a clean checkout, passing at
+  both levels with every own check
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* Seven mutants survive every bench, three in the lane and four at the top
+  (``runs/mutants.rst``), as in release 1.1.
+* Sign-off's DRC deck samples windows rather than reading the whole die (48
+  of the lane's 238, 581 of the top's 2,904).
+* Power, IR and the timing of paths through the register files rest on
+  their typical-only Liberty and are estimates. The BIST and scan
+  simulations on the final netlists are zero delay.
+* The flow's shift pass of hold repair still carries the functional false
+  path through the lanes' scan inputs, so the top's hops into the lanes
+  are padded for shift by the ECO stage alone.

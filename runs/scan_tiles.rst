@@ -1,6 +1,11 @@
 Lane scan order in tiles, for the release after 1.1
 ===================================================
 
+Release 1.2 carries this order. The branch ``scan-tiles`` was not kept in
+the repository; commit 1cfdaf6 writes the order again and, run on the
+global places of ``lane-10``, gives exactly the figures of ``lane-12``
+below (``runs/release_1_2.rst``).
+
 Release 1.1 stitches each band of the lane gate by gate, every gate's flops
 in one run. The chain map (``make chain-map``) then reads the segments up to
 1.74 times a nearest-neighbour order of the same cells, against its bound of
