@@ -54,8 +54,6 @@ nothing in the second:
 .. code-block:: text
 
    round 1 mode func     before  setup worst   36.3512 ps (aim 40) hold worst    5.3426 ps (aim 8) MISS
-   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
-   [INFO RSZ-0032] Inserted 1302 hold buffers.
    round 1 mode func: 1302 cells added, 1338 cells placed or changed, 2630 nets routed again
    round 1 mode func: 0 router violations after the ECO route
    round 1 mode func     after   setup worst   40.5080 ps (aim 40) hold worst   11.0852 ps (aim 8)
@@ -117,10 +115,7 @@ out on the repaired lane's views; its routed database had 50,970 cells and
 .. code-block:: text
 
    round 1 mode func     before  setup worst   -0.0000 ps (aim 0) hold worst    8.9572 ps (aim 12) MISS
-   [INFO RSZ-0046] Found 130 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 1217 hold buffers.
    round 1 mode func: 1217 cells added, 1607 cells placed or changed, 3192 nets routed again
-   [INFO DRT-9862] 687 nets go on from parts of the wires that an incremental global route took off.
    round 1 mode func: 0 router violations after the ECO route
    round 1 mode func     after   setup worst   -0.0000 ps (aim 0) hold worst   12.1035 ps (aim 12)
    round 2 passed every mode with no change
