@@ -336,9 +336,10 @@ specification's estimate of 26,000. Eight lanes and the top's own 13,475
 cells come to about 400,000 cells at synthesis, against the estimate of
 about 222,000. Placement, the clock tree and repair add about a fifth, so
 the routed lane of run ``lane-7`` (release 1.0) has 59,013 cells. With the
-chains stitched gate by gate (section Scan) the routed lane of run
-``lane-10`` has 54,047, and the clock tree and repair add 2,200 cells to the
-51,847 placed ones in place of 7,431. The gap is in the final
+chains stitched in tiles of each clock gate (section Scan) and the wider
+outline of release 1.2, the routed lane of run ``lane-13`` has 54,393, and
+the clock tree and repair add 2,713 cells to the 51,680 placed ones, in
+place of 7,431 in release 1.0. The gap is in the final
 engine, whose line buffer and row store alone hold 5,080 flip-flops. It
 produces four outputs of each list a cycle so that a subblock passes it in
 106 cycles. Half that rate would add about 100 cycles of latency, which
@@ -348,14 +349,16 @@ The sizing parameter was chosen on trial syntheses of the whole lane at
 commit c91ee97, where P = 1 saved only 565 cells (1.2%) for 121 cycles more
 latency and P = 3 added 4,439 cells (9.3%) to save 40 cycles. It stays at 2.
 The lane has not been synthesized at P = 1 or 3 since. SLVT cells are 6.6% of
-the placed lane of run ``lane-3`` and 9.78% of the routed lane of run
-``lane-7``, against the limit of 35%.
+the placed lane of run ``lane-3``, 9.78% of the routed lane of run
+``lane-7`` and 8.57% of the routed lane of run ``lane-13``, against the
+limit of 35%.
 
 The top's own logic synthesizes to 13,475 cells with 5,525 flip-flops in
 run ``top-5`` (RTL commit 96594a5), with the lanes as hardened blocks.
 Routed, it had 50,200 cells in run ``top-7`` (release 1.0), most of them
-generic buffers on the spines, and has 28,721 in run ``top-9``, where the
-spines carry planned repeaters (section Spine repeaters).
+generic buffers on the spines, and 28,721 in run ``top-9`` (release 1.1),
+where the spines carry planned repeaters (section Spine repeaters). In run
+``top-12`` (release 1.2) it has 28,648.
 
 =================== ============ ============
 Unit                Flip-flops   Cells
@@ -785,11 +788,14 @@ lengthens the far lane's branch, so the placed top of run ``topbuf-3`` has
 routed estimate leaves too little margin to the slew limits. At the top it
 keeps 15% of every slew limit in hand on the global routes, because the
 repeaters that it sized down to BUFx2 otherwise left extracted slews over
-the limit (``runs/top_growth.rst``, ``runs/spine_buffers.rst``). The
-routed top of run ``top-9`` keeps 6,029 spine repeaters, within the 8,040
-that the pitch predicts, beside 2,999 slew and load buffers, 952 setup
-rebuffers and remapped cells, 4,081 hold buffers, 970 port buffers and 311
-clock buffers (``runs/signoff_gaps.rst``).
+the limit (``runs/top_growth.rst``, ``runs/spine_buffers.rst``). Since
+release 1.2 the script gives a repeater only the loads that it brings at
+least half a pitch nearer, and on ``top-12`` it left one load to repair.
+The routed top of run ``top-12`` keeps 6,022 spine repeaters, within the
+8,040 that the pitch predicts, beside 3,046 slew and load buffers, 1,037
+setup rebuffers and remapped cells, 3,240 hold buffers for the functional
+mode and 522 for shift, 971 port buffers and 318 clock buffers
+(``runs/release_1_2.rst``).
 
 Pins and layers
 ~~~~~~~~~~~~~~~
