@@ -848,9 +848,10 @@ Every mode of both levels limits the slew on the clock paths to 75 ps at SS
 buffers, clock gates and register clock pins included, in every mode at SS
 and FF on the final netlists. It fails where a pin is over the limit and
 where a level's constraints set no limit. On ``lane-7`` and ``top-7`` it
-reads 13,621 clock pins in the lane and 114,512 in the flat top and passes.
-The worst pin at SS is at 62.8 ps at the top, in ``u_input_port``, and at
-55.3 ps in the lane. In run ``lane-7`` the lane's tree reaches its registers
+read 13,621 clock pins in the lane and 114,512 in the flat top and passed,
+with the worst pin at SS at 62.8 ps at the top, in ``u_input_port``, and at
+55.3 ps in the lane. On ``lane-13`` and ``top-12`` (release 1.2) it passes
+with the worst pin at 61.2 ps at SS, inside a lane. In run ``lane-7`` the lane's tree reaches its registers
 at a mean of 240.8 ps after the clock pin at SS, with 19.4 ps of skew.
 
 Clock gates stand behind ``dmvr_clock_gate`` and are instantiated in the RTL,
@@ -901,6 +902,11 @@ scales the sum by 1.25. On the sign-off figures of ``lane-7`` and ``top-7``
 it gives 1.90% on VDD and 2.00% on VSS against
 3% (1.85% and 2.00% on ``lane-6`` and ``top-6``, 2.40% and 2.56% on
 ``lane-5`` and ``top-5``).
+
+In release 1.2 the lane of ``lane-13`` drops 0.184% on VDD and 0.165% on
+VSS, and the top of ``top-12`` drops 0.970% and 1.114%. The summed check
+gives 1.44% on VDD and 1.60% on VSS, and 1.12% and 1.25% with the register
+files at their stated power alone (``runs/ir_report.rst``).
 
 Port budgets and timing margins
 -------------------------------
@@ -963,16 +969,30 @@ and changed two cells' threshold, routed 2,630 nets again with no router
 violation, and met both aims in every mode in its second round
 (``runs/eco_trial.rst``).
 
-For release 1.1 the stage aims above sign-off's bar, at 9.5 ps of hold in
+Since release 1.1 the stage aims above sign-off's bar, at 9.5 ps of hold in
 the lane and 13 ps at the top. Sign-off's extraction gives the top's clock
 trunks 3% to 9% more capacitance than the flow's, and on ``top-8`` it read
 the hold of the ends under 30 ps up to 5.0 ps lower than the flow, so the
 top's aim is the 7.5 ps that it must keep with 5.5 ps beside it. On
-``top-9`` the flow reads +13.1 ps of hold at FF and sign-off +7.6 ps
-(``runs/signoff_gaps.rst``). Repair of slew, load and fan-out frees
+``top-9`` (release 1.1) the flow read +13.1 ps of hold at FF and sign-off
++7.6 ps (``runs/signoff_gaps.rst``). On ``top-12`` sign-off reads +12.4 ps.
+The flow's timer reads +12.4 ps on sign-off's parasitics against +13.1 ps
+on the flow's own, a gap of 0.7 ps on this tree. Repair of slew, load and fan-out frees
 ``scan_en`` and ``test_mode`` of their case analysis first, since the
 flow's timer takes no slew on a net that a constant holds and the
 scan-enable tree had gone unrepaired on ``top-8``.
+
+Hold repair runs a functional pass and then a shift pass. Before the shift
+pass reads the shift constraints, the flow deletes the functional clocks,
+and with them every exception between clocks, because such exceptions
+outlive a read of new constraints. The functional bound on the APB
+crossings would otherwise still apply to ``scan_en`` in shift and show
+misses that sign-off, which reads each mode alone, never sees. After every
+hold repair, the ECO stage's included, the flow moves each hold cell that
+lies further than ``HOLD_CELL_REACH`` (10 um) from its loads to the middle
+of those loads, and detailed placement legalizes it. A delay cell left
+beside the driver would otherwise drive the whole wire that the stronger
+driver carried before (``runs/release_1_2.rst``).
 
 Sign-off's figures come from its runs on extracted parasitics in every
 mode at SS, TT and FF. The whole run on ``lane-7`` passes slack everywhere
@@ -980,20 +1000,26 @@ with +42.1 ps of setup at SS and +7.7 ps of hold at FF (+35.2 and +8.1 ps on
 ``lane-6``). At the top, the whole runs on ``top-5`` and ``top-6`` passed
 slack everywhere with 0 ps of setup at a lockup latch that borrows time and
 +9.0 and +7.5 ps of hold at FF. A run of the timing checks alone on
-``top-7`` passes with 0 ps at such a latch and +7.9 ps of hold at FF.
+``top-7`` passes with 0 ps at such a latch and +7.9 ps of hold at FF. In
+release 1.2 the whole run on ``lane-13`` passes with +42.6 ps of setup at SS
+and +9.2 ps of hold at FF, and the one on ``top-12`` with 0 ps of setup at a
+lockup latch that borrows time and +12.4 ps of hold at FF in all four
+modes.
 
 At the top the lanes are timed from their views, so the paths across their
 boundary are timed flat by the project's own check. On ``top-7`` and
-``lane-7`` that check passes in every mode at SS and FF, with 0 ps of setup
+``lane-7`` (release 1.0) that check passes in every mode at SS and FF, with 0 ps of setup
 at a lockup latch, +42.2 ps past the latches at a flip-flop inside the final
 filter of ``u_lane_0``, +184.0 ps at the register files' input pins (runs
 ``closure-1`` and ``closure-2``), and +7.7 ps of hold at FF. The views and the flat netlists
-agree within 2 ps at the lane boundary (see Verification).
+agree within 2 ps at the lane boundary (see Verification). On ``lane-13`` and
+``top-12`` the check passes with +38.7 ps of setup at flip-flops past the
+latches, +202.2 ps at the register files' pins and +9.2 ps of hold at FF.
 
 LVT is the default threshold, and SLVT, which synthesis may use only where a
 path needs it, must stay at or below 35% of the cells at each level. The
-routed runs use 9.78% in the lane (``lane-7``) and 6.42% at the top
-(``top-7``).
+routed runs of release 1.2 use 8.57% in the lane (``lane-13``) and 4.87% at
+the top (``top-12``).
 
 Limits compared with the decoder
 --------------------------------
