@@ -1110,12 +1110,13 @@ RTL assertions                    no lane takes a beat in reset, lane results   
                                   never overlap
 coverage                          lines and branches of the RTL under the bench     passes at both levels
 mutants                           sign-off's mutants of the RTL under the bench     pass at both levels
-equivalence                       placed and routed netlists against the RTL        passes on ``lane-7`` and
-                                                                                    ``top-6`` (``top-7`` below)
-gate-level simulation             the bench on the final netlists                   passes on ``lane-7`` and
-                                                                                    ``top-6`` (``top-7`` below)
-sign-off                          every level and mode                              passes on ``lane-7`` and
-                                                                                    ``top-6`` (``top-7`` below)
+equivalence                       placed and routed netlists against the RTL        routed netlists pass on
+                                                                                    ``lane-13`` and ``top-12``
+                                                                                    (``record-1.2``)
+gate-level simulation             the bench on the final netlists                   passes on ``lane-13`` and
+                                                                                    ``top-12`` (``record-1.2``)
+sign-off                          every level and mode                              passes on ``lane-13`` and
+                                                                                    ``top-12`` (``record-1.2``)
 ================================= ================================================= ==============================
 
 Coverage passes at both levels on the RTL of commit 96594a5 with all twelve
@@ -1228,40 +1229,44 @@ filters, rest on 20,000 random cycles rather than a proof.
 
 The project's own checks stand in the Makefile (``make check-all``), with
 their scripts in ``scripts/checks/`` and their benches in ``tests/gate/``.
-Every one was seen to fail when its netlists or reports were missing, and
-``check-clock-slew`` also on a copy of the constraints without the lane's
-clock-path limit. The states below are those on the final netlists of runs
-``lane-7`` and ``top-7``, which sign-off exported in a run of its timing
-checks alone (``runs/bist_final.rst``, ``runs/scan_final.rst``,
-``runs/flat_timing.rst``).
+Every one but the chain map was seen to fail when its netlists or reports
+were missing, and ``check-clock-slew`` also on a copy of the constraints
+without the lane's clock-path limit. The chain map, which joined
+``check-all`` in release 1.2, failed on release 1.1's lane. The states below
+are those of release 1.2's record run (``record-1.2``), on the netlists and
+parasitics that sign-off wrote for ``lane-13`` and ``top-12``.
 
 ======================= =========================================== ============================================
 Check                   What it covers                              State
 ======================= =========================================== ============================================
-``check-reset-x``       no control output unknown after the resets, passes on the RTL and the final netlists,
-                        four-state                                  with no unknown in 1,076 core, 96 APB and
-                                                                    51 TAP samples
+``check-reset-x``       no control output unknown after the resets, passes on the RTL and the final netlists
+                        four-state
 ``check-bist``          BIST through the TAP in all eight lanes,    passes. 12 faults at 0 and 12 at 1 cover
                         clean, with planted faults and in           every lane and all 12 macro positions and
                         mid-traffic                                 raise exactly their flags, and the run in
-                                                                    traffic refuses and counts 58 bursts
-``check-scan-shift``    a flush, a walking one and one capture      passes with no wrong bit, all 147 lockup
-                        through every chain, probed at every        latches probed and the capture of 12,498
-                        lockup latch                                flip-flops predicted, and on
-                                                                    ``topchain-1`` with all its 145 latches
-``check-vt``            SLVT share of each level                    passes, lane 9.78% and top 6.42%
-``check-ir-sum``        the two levels' drops added at 1.25 times   1.90% on VDD and
-                                                                    2.00% on VSS, run on the
-                                                                    figures of the top's whole run (1.85% and
-                                                                    2.00% on ``lane-6`` and ``top-6``)
-``check-flat-timing``   the top with its lanes flattened, every     passes, setup 0 ps at a lockup latch,
-                        mode at SS and FF                           +42.2 ps past the latches and +184.0 ps at
-                                                                    the register files' pins, hold +7.7 ps at
-                                                                    FF (missed on ``lane-6`` and ``top-6``)
-``check-clock-slew``    slew at every clock-tree pin against the    passes on 13,621 lane and 114,512 top
-                        75 ps clock-path limit, every mode at SS    pins, worst 62.8 ps at SS
+                                                                    traffic refuses and counts its bursts
+``check-scan-shift``    a flush, a walking one and one capture      passes with no wrong bit, all 145 lockup
+                        through every chain, probed at every        latches probed and the capture of 12,973
+                        lockup latch                                flip-flops predicted
+``check-vt``            SLVT share of each level                    passes, lane 8.57% and top 4.87%
+``check-ir-sum``        the two levels' drops added at 1.25 times   passes, 1.44% on VDD and 1.60% on VSS
+                                                                    (1.90% and 2.00% on ``lane-7`` and
+                                                                    ``top-7``)
+``check-flat-timing``   the top with its lanes flattened, every     passes, setup +38.7 ps at flip-flops past
+                        mode at SS and FF                           the latches and +202.2 ps at the register
+                                                                    files' pins, hold +9.2 ps at FF (missed
+                                                                    on ``lane-6`` and ``top-6``)
+``check-clock-slew``    slew at every clock-tree pin against the    passes, worst 61.2 ps at SS inside a lane
+                        75 ps clock-path limit, every mode at SS
                         and FF
+``check-chain-map``     chain lengths, and the scan wire of every   passes, lengths 0.014% apart, lane
+                        share and segment against 1.5 times a       segments 1.01 to 1.39, top shares 0.79 to
+                        nearest-neighbour order (section Scan)      1.11, whole chains at most 1.35
 ======================= =========================================== ============================================
+
+The states of the same checks on ``lane-7`` and ``top-7`` (release 1.0)
+stand in ``runs/bist_final.rst``, ``runs/scan_final.rst`` and
+``runs/flat_timing.rst``.
 
 Flat timing of ``top-6`` missed at two places on the lane boundary where
 sign-off passed from the lanes' views, by 30.7 ps of setup from the BIST
@@ -1289,8 +1294,9 @@ passed a whole run at the time, and record because the run's figures were
 not recorded. The whole runs on ``lane-6`` and ``top-6`` then gave SIGNOFF
 PASS, but flat timing missed on them.
 
-The lane's whole run on ``lane-7``, built from the scripts of a9b9dee, gives
-SIGNOFF PASS with 29 checks passed. It takes 56.2 mW on the workload at TT,
+The lane's whole run on ``lane-7`` (release 1.0), built from the scripts of
+a9b9dee, gives SIGNOFF PASS with 29 checks passed. It takes 56.2 mW on the
+workload at TT,
 routes 59,013 cells over 357,976 um of wire and has no judged DRC marker.
 The top's whole run on ``top-7``, routed on the views of ``lane-7`` with
 their wires, gives SIGNOFF PASS with 29 checks passed. It takes 478.4 mW on the workload. A
@@ -1308,23 +1314,22 @@ signoff RELEASE=1`` from a clean checkout of commit 6fcbb11, which holds
 that record and the same design, rebuilt the same layouts and gave SIGNOFF
 PASS at both under the release bars: release 1.1 is signed off at 6fcbb11.
 
+For release 1.2, one ``make signoff`` with ``--record`` from a clean
+checkout of commit 0886fa2 (run ``record-1.2``) rebuilt both levels to the
+layouts of ``lane-13`` and ``top-12`` and gave SIGNOFF PASS at both, with 28
+checks passed in the lane and 29 at the top. It passed every own check of
+``make check-all``, the chain map included, and wrote the hand-off views, in
+164 minutes. A run of release 1.2 under the release bars is not recorded
+here.
+
 These points stay open:
 
 * The register files' Liberty is typical only, so every power and IR figure
   is an estimate.
-* Sign-off's DRC deck runs on a sample of windows, 45 of the lane's 224 and
-  568 of the top's 2,838.
+* Sign-off's DRC deck runs on a sample of windows, 48 of the lane's 238 and
+  581 of the top's 2,904.
 * At the top, sign-off times the lanes from their views, and only the
   project's own flat timing check times the paths across their boundary.
-* The placed lane stands at 55.2%, 1.2 points above 54%, for the reasons
-  given under Lane outline, and at 56.4% routed on ``lane-10`` (57.8% on
-  ``lane-7``).
-* The chain map fails on ``lane-10`` and ``top-9``: the lane's segments,
-  stitched gate by gate, read up to 1.74 times a nearest-neighbour order
-  against the bound of 1.5 (section Scan). The tiled order of branch
-  ``scan-tiles`` passes it on a trial lane; the top on that lane fails
-  sign-off's electrical check on four pins, and neither has a whole
-  sign-off.
 * Seven mutants survive every bench, as listed above: six change no output
   of the top, and one needs 65,536 results.
 
