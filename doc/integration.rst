@@ -8,14 +8,15 @@ test access port, and feed it one subblock every 32 cycles. The interface
 chapter (``doc/interface.rst``) is the contract for every port and register,
 and the specification (``doc/plan.rst``) describes the structure behind it.
 
-The lane's whole sign-off run on ``lane-7`` gives SIGNOFF PASS, and the top's
-whole run on ``top-7`` gives SIGNOFF PASS with 29 checks passed. These are
-release 1.0's layouts. Release 1.1, commit 6fcbb11 with the layouts of
-``lane-10`` and ``top-9``, gives SIGNOFF PASS at both levels and passes the
-own checks in one clean ``make signoff`` with ``--record`` and again in one
-under the release bars (``runs/release_1_1.rst``). The project's own flat timing across
-the lane boundary passes on these layouts (section Timing views and flat
-timing).
+The current layouts are those of runs ``lane-13`` and ``top-12``, from
+release 1.2. One clean ``make signoff`` with ``--record`` of commit 0886fa2
+(run ``record-1.2``) rebuilt both levels to these layouts, gave SIGNOFF PASS
+at both and passed every own check, the chain map included. Release 1.0
+(layouts ``lane-7`` and ``top-7``) and release 1.1 (commit 6fcbb11, layouts
+``lane-10`` and ``top-9``) each gave SIGNOFF PASS at both levels under the
+release bars (``runs/release.rst``, ``runs/release_1_1.rst``). The project's
+own flat timing across the lane boundary passes on each of these layouts
+(section Timing views and flat timing).
 
 Instantiating the top
 ---------------------
@@ -84,15 +85,15 @@ Clock     SS            TT            FF            Run
 ========= ============= ============= ============= ====================================
 
 The skew between the top's port registers of ``clk`` is 41.3 ps and the
-slew at its registers 46.1 ps at most at TT (``top-7``). The tree of release
-1.1 (``top-9``) aims at 50 ps of slew and reaches the top's
-registers at a mean of 613.5 ps at SS in the flow's own timing (258.5 ps in
-``lane-10`` from the lane's pin); sign-off's figures for it stand in
-``runs/release_1_1.rst``. Every mode limits
-the slew on the clock paths to 75 ps, and on ``top-7`` the worst clock pin,
-lanes included, is at 62.8 ps at SS. The block's timing views
-hold the insertion delay inside every arc, so the chip's clock tree only has
-to meet the block's ``clk`` pin.
+slew at its registers 46.1 ps at most at TT (``top-7``). Since release 1.1
+the top's tree aims at 50 ps of slew. On ``top-9`` (release 1.1) it reached
+the top's registers at a mean of 613.5 ps at SS in the flow's own timing
+(258.5 ps in ``lane-10`` from the lane's pin). The insertion delays above
+were not measured again on ``lane-13`` and ``top-12``. Every mode limits the
+slew on the clock paths to 75 ps. On ``top-12`` the worst clock pin, lanes
+included, is at 61.2 ps at SS, inside a lane (62.8 ps on ``top-7``). The
+block's timing views hold the insertion delay inside every arc, so the
+chip's clock tree only has to meet the block's ``clk`` pin.
 
 The lane's timing views are written from the routed lane with its extracted
 wires, one corner per session, and without a driving cell on the inputs. The
