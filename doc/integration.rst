@@ -88,8 +88,8 @@ The skew between the top's port registers of ``clk`` is 41.3 ps and the
 slew at its registers 46.1 ps at most at TT (``top-7``). Since release 1.1
 the top's tree aims at 50 ps of slew. On ``top-9`` (release 1.1) it reached
 the top's registers at a mean of 613.5 ps at SS in the flow's own timing
-(258.5 ps in ``lane-10`` from the lane's pin). The insertion delays above
-were not measured again on ``lane-13`` and ``top-12``. Every mode limits the
+(258.5 ps in ``lane-10`` from the lane's pin). The insertion delays in the
+table are those of release 1.0's layouts. Every mode limits the
 slew on the clock paths to 75 ps. On ``top-12`` the worst clock pin, lanes
 included, is at 61.2 ps at SS, inside a lane (62.8 ps on ``top-7``). The
 block's timing views hold the insertion delay inside every arc, so the
