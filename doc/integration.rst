@@ -184,23 +184,28 @@ the power to 3%. The IR report (``runs/ir_report.rst``, written by ``make
 ir-report``) gives the figures of each level and rail, the bumps, the grid on
 each layer, the worst instances and a drop map of each level and rail.
 
-======= ====================== ================= ================= ==================
-Rail    Runs                   Lane              Top               Sum at 1.25 times
-======= ====================== ================= ================= ==================
-VDD     ``lane-7``, ``top-7``  0.22% (1.53 mV)   1.30% (9.11 mV)   1.90%
-VSS     ``lane-7``, ``top-7``  0.19% (1.34 mV)   1.41% (9.89 mV)   2.00%
-VDD     ``lane-10``, ``top-9`` 0.22% (1.56 mV)   1.29% (9.01 mV)   1.89%
-VSS     ``lane-10``, ``top-9`` 0.20% (1.42 mV)   1.40% (9.79 mV)   2.00%
-======= ====================== ================= ================= ==================
+======= ========================== ================= ================= ==================
+Rail    Runs                       Lane              Top               Sum at 1.25 times
+======= ========================== ================= ================= ==================
+VDD     ``lane-7``, ``top-7``      0.22% (1.53 mV)   1.30% (9.11 mV)   1.90%
+VSS     ``lane-7``, ``top-7``      0.19% (1.34 mV)   1.41% (9.89 mV)   2.00%
+VDD     ``lane-10``, ``top-9``     0.22% (1.56 mV)   1.29% (9.01 mV)   1.89%
+VSS     ``lane-10``, ``top-9``     0.20% (1.42 mV)   1.40% (9.79 mV)   2.00%
+VDD     ``lane-13``, ``top-12``    0.184% (1.29 mV)  0.970% (6.79 mV)  1.44%
+VSS     ``lane-13``, ``top-12``    0.165% (1.16 mV)  1.114% (7.80 mV)  1.60%
+======= ========================== ================= ================= ==================
 
-These figures come from the release runs of commit e6c9b4f, which read the
-layouts of ``lane-7`` and ``top-7`` (``runs/release.rst``). With the register
-files at their stated power alone (2.5 mW per active 128x64 and 1.0 mW per
-active 32x46 macro), the sums are 1.49% and 1.57%. The worst points of the
-top are the lanes' own supply points, because the top solves each lane as one
-instance that draws the power of its own run. On VSS the east column of lanes
-drops 9.7 to 9.9 mV against 5.1 to 5.3 mV in the west column. Every power and
-IR figure is an estimate (section What is estimated, waived or open).
+The rows are those of releases 1.0, 1.1 and 1.2, from the release runs of
+commit e6c9b4f (``runs/release.rst``), the runs of release 1.1
+(``runs/release_1_1.rst``) and the record run ``record-1.2``. The IR report
+gives the current layouts, ``lane-13`` and ``top-12``. On them, with the
+register files at their stated power alone (2.5 mW per active 128x64 and
+1.0 mW per active 32x46 macro), the sums are 1.12% and 1.25%. The worst
+points of ``top-12`` on both rails are buffers of the west spine at
+the height of the horizontal spine, beside the input pins, and the worst
+lanes (``u_lane_5`` and ``u_lane_7``) follow at 6.72 and 6.70 mV on VDD.
+Every power and IR figure is an estimate (section What is estimated, waived
+or open).
 
 Test
 ----
