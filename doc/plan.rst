@@ -1235,7 +1235,8 @@ were missing, and ``check-clock-slew`` also on a copy of the constraints
 without the lane's clock-path limit. The chain map, which joined
 ``check-all`` in release 1.2, failed on release 1.1's lane. The states below
 are those of release 1.2's record run (``record-1.2``), on the netlists and
-parasitics that sign-off wrote for ``lane-13`` and ``top-12``.
+parasitics that sign-off wrote for ``lane-13`` and ``top-12``
+(``runs/release_1_2.rst``).
 
 ======================= =========================================== ============================================
 Check                   What it covers                              State
@@ -1320,7 +1321,7 @@ checkout of commit 0886fa2 (run ``record-1.2``) rebuilt both levels to the
 layouts of ``lane-13`` and ``top-12`` and gave SIGNOFF PASS at both, with 28
 checks passed in the lane and 29 at the top. It passed every own check of
 ``make check-all``, the chain map included, and wrote the hand-off views, in
-164 minutes. The lane takes 55.70 mW on the workload at TT and the top
+164 minutes (``runs/release_1_2.rst``). The lane takes 55.70 mW on the workload at TT and the top
 471.95 mW with its eight lanes. A run of release 1.2 under the release bars is not recorded
 here.
 
