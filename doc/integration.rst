@@ -12,12 +12,12 @@ The current layouts are those of runs ``lane-13`` and ``top-12``, from
 release 1.2. One clean ``make signoff`` with ``--record`` of commit 0886fa2
 (run ``record-1.2``) rebuilt both levels to these layouts, gave SIGNOFF PASS
 at both and passed every own check, the chain map included
-(``runs/release_1_2.rst``). Release 1.0
-(layouts ``lane-7`` and ``top-7``) and release 1.1 (commit 6fcbb11, layouts
-``lane-10`` and ``top-9``) each gave SIGNOFF PASS at both levels under the
-release bars (``runs/release.rst``, ``runs/release_1_1.rst``). The project's
-own flat timing across the lane boundary passes on each of these layouts
-(section Timing views and flat timing).
+(``runs/release_1_2.rst``). Release 1.0 (layouts ``lane-7`` and ``top-7``)
+and release 1.1 (commit 6fcbb11, layouts ``lane-10`` and ``top-9``) each
+gave SIGNOFF PASS at both levels under the release bars
+(``runs/release.rst``, ``runs/release_1_1.rst``). The project's own flat
+timing across the lane boundary passes on each of these layouts (section
+Timing views and flat timing).
 
 Instantiating the top
 ---------------------
@@ -90,8 +90,8 @@ slew at its registers 46.1 ps at most at TT (``top-7``). Since release 1.1
 the top's tree aims at 50 ps of slew. On ``top-9`` (release 1.1) it reached
 the top's registers at a mean of 613.5 ps at SS in the flow's own timing
 (258.5 ps in ``lane-10`` from the lane's pin). The insertion delays in the
-table are those of release 1.0's layouts. Every mode limits the
-slew on the clock paths to 75 ps. On ``top-12`` the worst clock pin, lanes
+table are those of release 1.0's layouts. Every mode limits the slew on the
+clock paths to 75 ps. On ``top-12`` the worst clock pin, lanes
 included, is at 61.2 ps at SS, inside a lane (62.8 ps on ``top-7``). The
 block's timing views hold the insertion delay inside every arc, so the
 chip's clock tree only has to meet the block's ``clk`` pin.
@@ -201,7 +201,8 @@ commit e6c9b4f (``runs/release.rst``), the runs of release 1.1
 (``runs/release_1_1.rst``) and the record run ``record-1.2``. The IR report
 gives the current layouts, ``lane-13`` and ``top-12``. On them, with the
 register files at their stated power alone (2.5 mW per active 128x64 and
-1.0 mW per active 32x46 macro), the sums are 1.12% and 1.25%. The worst
+1.0 mW per active 32x46 macro), the sums are 1.12% and 1.25% (1.49% and
+1.57% on ``lane-7`` and ``top-7``). The worst
 points of ``top-12`` on both rails are buffers of the west spine at
 the height of the horizontal spine, beside the input pins, and the worst
 lanes (``u_lane_5`` and ``u_lane_7``) follow at 6.72 and 6.70 mV on VDD.
