@@ -977,10 +977,10 @@ the hold of the ends under 30 ps up to 5.0 ps lower than the flow, so the
 top's aim is the 7.5 ps that it must keep with 5.5 ps beside it. On
 ``top-9`` (release 1.1) the flow read +13.1 ps of hold at FF and sign-off
 +7.6 ps (``runs/signoff_gaps.rst``). On ``top-12`` sign-off reads +12.4 ps.
-The flow's timer reads +12.4 ps on sign-off's parasitics against +13.1 ps
-on the flow's own, a gap of 0.7 ps on this tree. Repair of slew, load and fan-out frees
-``scan_en`` and ``test_mode`` of their case analysis first, since the
-flow's timer takes no slew on a net that a constant holds and the
+The flow's timer reads +12.4 ps on sign-off's parasitics against +13.1 ps on
+the flow's own, a gap of 0.7 ps on this tree. Repair of slew, load and
+fan-out frees ``scan_en`` and ``test_mode`` of their case analysis first,
+since the flow's timer takes no slew on a net that a constant holds and the
 scan-enable tree had gone unrepaired on ``top-8``.
 
 Hold repair runs a functional pass and then a shift pass. Before the shift
@@ -1009,13 +1009,14 @@ modes.
 
 At the top the lanes are timed from their views, so the paths across their
 boundary are timed flat by the project's own check. On ``top-7`` and
-``lane-7`` (release 1.0) that check passes in every mode at SS and FF, with 0 ps of setup
-at a lockup latch, +42.2 ps past the latches at a flip-flop inside the final
-filter of ``u_lane_0``, +184.0 ps at the register files' input pins (runs
-``closure-1`` and ``closure-2``), and +7.7 ps of hold at FF. The views and the flat netlists
-agree within 2 ps at the lane boundary (see Verification). On ``lane-13`` and
-``top-12`` the check passes with +38.7 ps of setup at flip-flops past the
-latches, +202.2 ps at the register files' pins and +9.2 ps of hold at FF.
+``lane-7`` (release 1.0) that check passes in every mode at SS and FF, with
+0 ps of setup at a lockup latch, +42.2 ps past the latches at a flip-flop
+inside the final filter of ``u_lane_0``, +184.0 ps at the register files'
+input pins (runs ``closure-1`` and ``closure-2``), and +7.7 ps of hold at
+FF. The views and the flat netlists agree within 2 ps at the lane boundary
+(see Verification). On ``lane-13`` and ``top-12`` the check passes with
++38.7 ps of setup at flip-flops past the latches, +202.2 ps at the register
+files' pins and +9.2 ps of hold at FF.
 
 LVT is the default threshold, and SLVT, which synthesis may use only where a
 path needs it, must stay at or below 35% of the cells at each level. The
@@ -1321,9 +1322,9 @@ checkout of commit 0886fa2 (run ``record-1.2``) rebuilt both levels to the
 layouts of ``lane-13`` and ``top-12`` and gave SIGNOFF PASS at both, with 28
 checks passed in the lane and 29 at the top. It passed every own check of
 ``make check-all``, the chain map included, and wrote the hand-off views, in
-164 minutes (``runs/release_1_2.rst``). The lane takes 55.70 mW on the workload at TT and the top
-471.95 mW with its eight lanes. A run of release 1.2 under the release bars is not recorded
-here.
+164 minutes (``runs/release_1_2.rst``). The lane takes 55.70 mW on the
+workload at TT and the top 471.95 mW with its eight lanes. A run of release
+1.2 under the release bars is not recorded here.
 
 These points stay open:
 
