@@ -8,14 +8,16 @@ test access port, and feed it one subblock every 32 cycles. The interface
 chapter (``doc/interface.rst``) is the contract for every port and register,
 and the specification (``doc/plan.rst``) describes the structure behind it.
 
-The lane's whole sign-off run on ``lane-7`` gives SIGNOFF PASS, and the top's
-whole run on ``top-7`` gives SIGNOFF PASS with 29 checks passed. These are
-release 1.0's layouts. Release 1.1, commit 6fcbb11 with the layouts of
-``lane-10`` and ``top-9``, gives SIGNOFF PASS at both levels and passes the
-own checks in one clean ``make signoff`` with ``--record`` and again in one
-under the release bars (``runs/release_1_1.rst``). The project's own flat timing across
-the lane boundary passes on these layouts (section Timing views and flat
-timing).
+The current layouts are those of runs ``lane-13`` and ``top-12``, from
+release 1.2. One clean ``make signoff`` with ``--record`` of commit 0886fa2
+(run ``record-1.2``) rebuilt both levels to these layouts, gave SIGNOFF PASS
+at both and passed every own check, the chain map included
+(``runs/release_1_2.rst``). Release 1.0 (layouts ``lane-7`` and ``top-7``)
+and release 1.1 (commit 6fcbb11, layouts ``lane-10`` and ``top-9``) each
+gave SIGNOFF PASS at both levels under the release bars
+(``runs/release.rst``, ``runs/release_1_1.rst``). The project's own flat
+timing across the lane boundary passes on each of these layouts (section
+Timing views and flat timing).
 
 Instantiating the top
 ---------------------
@@ -84,15 +86,15 @@ Clock     SS            TT            FF            Run
 ========= ============= ============= ============= ====================================
 
 The skew between the top's port registers of ``clk`` is 41.3 ps and the
-slew at its registers 46.1 ps at most at TT (``top-7``). The tree of release
-1.1 (``top-9``) aims at 50 ps of slew and reaches the top's
-registers at a mean of 613.5 ps at SS in the flow's own timing (258.5 ps in
-``lane-10`` from the lane's pin); sign-off's figures for it stand in
-``runs/release_1_1.rst``. Every mode limits
-the slew on the clock paths to 75 ps, and on ``top-7`` the worst clock pin,
-lanes included, is at 62.8 ps at SS. The block's timing views
-hold the insertion delay inside every arc, so the chip's clock tree only has
-to meet the block's ``clk`` pin.
+slew at its registers 46.1 ps at most at TT (``top-7``). Since release 1.1
+the top's tree aims at 50 ps of slew. On ``top-9`` (release 1.1) it reached
+the top's registers at a mean of 613.5 ps at SS in the flow's own timing
+(258.5 ps in ``lane-10`` from the lane's pin). The insertion delays in the
+table are those of release 1.0's layouts. Every mode limits the slew on the
+clock paths to 75 ps. On ``top-12`` the worst clock pin, lanes
+included, is at 61.2 ps at SS, inside a lane (62.8 ps on ``top-7``). The
+block's timing views hold the insertion delay inside every arc, so the
+chip's clock tree only has to meet the block's ``clk`` pin.
 
 The lane's timing views are written from the routed lane with its extracted
 wires, one corner per session, and without a driving cell on the inputs. The
@@ -183,23 +185,29 @@ the power to 3%. The IR report (``runs/ir_report.rst``, written by ``make
 ir-report``) gives the figures of each level and rail, the bumps, the grid on
 each layer, the worst instances and a drop map of each level and rail.
 
-======= ====================== ================= ================= ==================
-Rail    Runs                   Lane              Top               Sum at 1.25 times
-======= ====================== ================= ================= ==================
-VDD     ``lane-7``, ``top-7``  0.22% (1.53 mV)   1.30% (9.11 mV)   1.90%
-VSS     ``lane-7``, ``top-7``  0.19% (1.34 mV)   1.41% (9.89 mV)   2.00%
-VDD     ``lane-10``, ``top-9`` 0.22% (1.56 mV)   1.29% (9.01 mV)   1.89%
-VSS     ``lane-10``, ``top-9`` 0.20% (1.42 mV)   1.40% (9.79 mV)   2.00%
-======= ====================== ================= ================= ==================
+======= ========================== ================= ================= ==================
+Rail    Runs                       Lane              Top               Sum at 1.25 times
+======= ========================== ================= ================= ==================
+VDD     ``lane-7``, ``top-7``      0.22% (1.53 mV)   1.30% (9.11 mV)   1.90%
+VSS     ``lane-7``, ``top-7``      0.19% (1.34 mV)   1.41% (9.89 mV)   2.00%
+VDD     ``lane-10``, ``top-9``     0.22% (1.56 mV)   1.29% (9.01 mV)   1.89%
+VSS     ``lane-10``, ``top-9``     0.20% (1.42 mV)   1.40% (9.79 mV)   2.00%
+VDD     ``lane-13``, ``top-12``    0.184% (1.29 mV)  0.970% (6.79 mV)  1.44%
+VSS     ``lane-13``, ``top-12``    0.165% (1.16 mV)  1.114% (7.80 mV)  1.60%
+======= ========================== ================= ================= ==================
 
-These figures come from the release runs of commit e6c9b4f, which read the
-layouts of ``lane-7`` and ``top-7`` (``runs/release.rst``). With the register
-files at their stated power alone (2.5 mW per active 128x64 and 1.0 mW per
-active 32x46 macro), the sums are 1.49% and 1.57%. The worst points of the
-top are the lanes' own supply points, because the top solves each lane as one
-instance that draws the power of its own run. On VSS the east column of lanes
-drops 9.7 to 9.9 mV against 5.1 to 5.3 mV in the west column. Every power and
-IR figure is an estimate (section What is estimated, waived or open).
+The rows are those of releases 1.0, 1.1 and 1.2, from the release runs of
+commit e6c9b4f (``runs/release.rst``), the runs of release 1.1
+(``runs/release_1_1.rst``) and the record run ``record-1.2``. The IR report
+gives the current layouts, ``lane-13`` and ``top-12``. On them, with the
+register files at their stated power alone (2.5 mW per active 128x64 and
+1.0 mW per active 32x46 macro), the sums are 1.12% and 1.25% (1.49% and
+1.57% on ``lane-7`` and ``top-7``). The worst
+points of ``top-12`` on both rails are buffers of the west spine at
+the height of the horizontal spine, beside the input pins, and the worst
+lanes (``u_lane_5`` and ``u_lane_7``) follow at 6.72 and 6.70 mV on VDD.
+Every power and IR figure is an estimate (section What is estimated, waived
+or open).
 
 Test
 ----
@@ -216,9 +224,13 @@ on inverted, so chains 10 to 15 return their data inverted and chains 0 to 9
 return it as shifted in. The TAP and the first stage of every synchronizer
 are not on the chains. The chain maps (``doc/chains/dmvr_top.txt`` and
 ``doc/chains/dmvr_lane.txt``) are generated by ``make chain-map`` from the
-final netlists and placements of runs ``top-9`` and ``lane-10``. They give
+final netlists and placements of runs ``top-12`` and ``lane-13``. They give
 each chain's runs of flip-flops with their clocks, its lane segments, its
-lockup latches and crossings, and its length and scan wire. The
+lockup latches and crossings, and its length and scan wire. ``make
+check-all`` runs the same report and fails unless every chain keeps to
+placement order. On these layouts the chains are 0.014% apart in length,
+the lane's segments read 1.01 to 1.39 times a nearest-neighbour order, the
+top's shares 0.79 to 1.11 and the whole chains at most 1.35. The
 specification (section Scan) describes how the chains are built.
 
 The memory BIST is started and read through the TAP, whose instruction
@@ -242,10 +254,11 @@ macros. The same flags can be read from ``BIST_FAIL0`` to ``BIST_FAIL2`` over
 APB, and ``STATUS`` shows busy, done and pass.
 
 Both procedures pass in simulation, without timing, on the final netlists of
-``lane-7`` and ``top-7``, and of ``lane-10`` and ``top-9`` (12,973 flip-flops
-predicted in the capture there). Every chain shifts a flush and a walking one with
-no wrong bit at ``scan_out`` or at any lockup latch, and one capture edge
-gives the predicted value at 12,498 flip-flops. A BIST run through the TAP
+``lane-13`` and ``top-12`` in the record run ``record-1.2``, as they did on
+the layouts of releases 1.0 and 1.1. Every chain shifts a flush and a
+walking one with no wrong bit at ``scan_out`` or at any of the 145 lockup
+latches, and one capture edge gives the predicted value at 12,973
+flip-flops (12,498 on ``lane-7`` and ``top-7``). A BIST run through the TAP
 sets no fail flag on the clean netlist. With 12 stuck bits planted at 0 and
 12 at 1, which cover every lane and all 12 macro positions, it sets exactly
 their flags, and a run started in mid-traffic refuses and counts every burst
@@ -271,30 +284,36 @@ and paths. The flow now reads the parasitics back before it writes a view
 within 2 ps at the lane boundary, and the flat check passes in all four
 modes, with 0 ps of setup at SS at a lockup latch that borrows time, +42.2 ps
 past the latches, +184.0 ps at the register files' input pins (runs
-``closure-1`` and ``closure-2``), and +7.7 ps of hold at FF. At every lane's edge the setup
-slack is at least +74.3 ps and the hold slack at least +45.6 ps. On
-``lane-10`` and ``top-9`` it passes with +27.2 ps of setup at SS at a lockup
-latch, +42.6 ps past the latches, +183.0 ps at the register files' pins and
-+7.5 ps of hold at FF, and at least +107.3 ps of setup and +26.8 ps of hold
-at the lanes' edges (``runs/release_1_1.rst``).
+``closure-1`` and ``closure-2``), and +7.7 ps of hold at FF. At every lane's
+edge the setup slack is at least +74.3 ps and the hold slack at least
++45.6 ps. On ``lane-10`` and ``top-9`` (release 1.1) it passes with
++27.2 ps of setup at SS at a lockup latch, +42.6 ps past the latches,
++183.0 ps at the register files' pins and +7.5 ps of hold at FF, and at
+least +107.3 ps of setup and +26.8 ps of hold at the lanes' edges
+(``runs/release_1_1.rst``). On ``lane-13`` and ``top-12`` (release
+1.2) it passes with +38.7 ps of setup at SS at flip-flops past the latches,
++202.2 ps at the register files' pins and +9.2 ps of hold at FF, inside
+``u_lane_1``. At the lanes' edges the slack is at least +137.8 ps of setup
+and +23.0 ps of hold.
 
 Every lane input has a minimum input delay of 25 ps from the lane's mean
 clock arrival, so the level above must deliver at least that much at FF at
 each lane pin. The launching register's clock-to-output and wire provide it,
 less any skew that the top's tree adds to what the lane's own check charges.
-Release 1.0's top delivered at least 33.7 ps. On ``top-9`` and ``lane-10``
-the flat check reads at least +26.8 ps of hold at the lane edges. The lane's timing views leave
-this budget out and carry the lane's real hold requirement at each input,
-so a top that meets hold against the views meets it (Timing constraints,
-section Lane port budgets).
+Release 1.0's top delivered at least 33.7 ps. On ``top-12`` and ``lane-13``
+the flat check reads at least +23.0 ps of hold at the lane edges. The
+lane's timing views leave this budget out and carry the lane's real hold
+requirement at each input, so a top that meets hold against the views meets
+it (Timing constraints, section Lane port budgets).
 
 Hand-off files
 --------------
 
 ``make handoff`` writes the views of each level from its routed layout into
 ``build/handoff/LEVEL/``, where LEVEL is ``dmvr_top`` or ``dmvr_lane``. It
-ran on the routed layouts of ``top-7`` and ``lane-7`` in 85 s, and on those
-of ``top-9`` and ``lane-10`` in the clean run of commit 0a097c9. You need the
+ran on the routed layouts of ``top-7`` and ``lane-7`` in 85 s, on those of
+``top-9`` and ``lane-10`` in the clean run of commit 0a097c9, and on those of
+``top-12`` and ``lane-13`` in the record run of commit 0886fa2. You need the
 top's files, and the lane's only to time or check a lane by itself.
 
 ======================================= ===============================================================
@@ -337,14 +356,16 @@ estimates.
 * The power of the macros is taken as the specification's stated figure for
   each active macro, added to what their typical-only Liberty gives, so every
   power, current and IR figure is an estimate and errs high. Sign-off
-  measures power on the workload at TT. The lane takes 56.2 mW (run
-  ``lane-7``), and the top 478.4 mW with its eight lanes (run ``top-7``),
-  in the release runs of commit e6c9b4f; release 1.1 takes 55.6 mW a
-  lane and 471.1 mW in all (runs ``lane-10`` and ``top-9``).
+  measures power on the workload at TT. In release 1.2 the lane takes
+  55.70 mW (run ``lane-13``) and the top 471.95 mW with its eight lanes
+  (run ``top-12``). Release 1.0 took 56.2 mW a lane and 478.4 mW in all
+  (runs ``lane-7`` and ``top-7``), and release 1.1 55.6 mW and 471.1 mW
+  (runs ``lane-10`` and ``top-9``).
 * The drops are static. Dynamic drop and the package are not analysed.
 * The latency and throughput figures come from RTL simulation. Gate-level
   simulation of the twelve bench runs is one of the checks of each whole
-  run, and passed in the release runs on ``lane-7`` and ``top-7``.
+  run, and passed in the release runs on ``lane-7`` and ``top-7`` and in
+  the record run on ``lane-13`` and ``top-12``.
 
 Sign-off accepts these items on their written reasons, in
 ``signoff/dmvr_lane.toml`` and ``signoff/dmvr_top.toml``.
@@ -373,21 +394,9 @@ retimed registers of ``u_final`` and      synthesis shares and re-encodes them, 
 
 These points are open.
 
-* Sign-off's DRC deck runs on a sample of windows, 45 of the lane's 224 and
-  568 of the top's 2,838, so the rest of the layout has not been
-  checked for DRC.
-* The placed lane stands at 55.2% utilization, within the floorplan
-  check's band of 4 points but above the 54% from which the outline was
-  set; the RTL grew after the outline was set and the locked die goal
-  leaves no room to widen it (specification, section Lane outline). Since
-  the chains are stitched gate by gate, the routed lane of ``lane-10`` is at
-  56.4% with 504 hold buffers for shift, against 57.8% and 4,997 in
-  release 1.0.
-* The lane's scan segments, stitched gate by gate, read up to 1.74 times a
-  nearest-neighbour order, and the chain map fails on them (specification,
-  section Scan). The scan shift simulation passes on them. The longer scan wire
-  costs power in shift and, where it hangs on the flip-flops' functional
-  outputs, some in function, which the workload power figures include.
+* Sign-off's DRC deck runs on a sample of windows, 48 of the lane's 238 and
+  581 of the top's 2,904, so the rest of the layout has not been checked
+  for DRC.
 * Seven mutants survive every bench, three in the lane and four at the top.
   The specification (section Verification) lists them with the reasons,
   which are read from the RTL and not proved.
