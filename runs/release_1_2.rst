@@ -182,8 +182,8 @@ It rebuilt both levels from the RTL to GDS, ran the whole sign-off of each
 level with ``--record``, ran every own check on the final netlists, the
 chain map among them, and wrote the hand-off views. Its last line was ``PASS
 signoff``. The final DEFs equal those of ``lane-13`` and ``top-12`` byte for
-byte. The landing checks ran beside it on the same machine for their first
-17 minutes.
+byte. The landing checks ran beside it on the same machine for its first
+half hour.
 
 ================================ ==================== =========
 Step                             Ended (UTC)          Minutes
