@@ -11,7 +11,8 @@ and the specification (``doc/plan.rst``) describes the structure behind it.
 The current layouts are those of runs ``lane-13`` and ``top-12``, from
 release 1.2. One clean ``make signoff`` with ``--record`` of commit 0886fa2
 (run ``record-1.2``) rebuilt both levels to these layouts, gave SIGNOFF PASS
-at both and passed every own check, the chain map included
+at both and passed every own check, the chain map included, and one
+under the release bars from a clean checkout of commit e3dc71b did the same
 (``runs/release_1_2.rst``). Release 1.0 (layouts ``lane-7`` and ``top-7``)
 and release 1.1 (commit 6fcbb11, layouts ``lane-10`` and ``top-9``) each
 gave SIGNOFF PASS at both levels under the release bars

@@ -1323,8 +1323,10 @@ layouts of ``lane-13`` and ``top-12`` and gave SIGNOFF PASS at both, with 28
 checks passed in the lane and 29 at the top. It passed every own check of
 ``make check-all``, the chain map included, and wrote the hand-off views, in
 164 minutes (``runs/release_1_2.rst``). The lane takes 55.70 mW on the
-workload at TT and the top 471.95 mW with its eight lanes. A run of release
-1.2 under the release bars is not recorded here.
+workload at TT and the top 471.95 mW with its eight lanes. One ``make
+signoff RELEASE=1`` from a clean checkout of commit e3dc71b, which holds that
+record, rebuilt the same layouts and gave SIGNOFF PASS at both under the
+release bars: release 1.2 is signed off at e3dc71b.
 
 These points stay open:
 

@@ -137,6 +137,8 @@ after the release:
   mutant survivors (``runs/mutants.rst``)
 * one ``make signoff`` with ``--record`` from a clean checkout, passing at
   both levels with every own check
+* one ``make signoff RELEASE=1`` from a clean checkout, passing at both
+  levels under the release bars
 
 Release 1.1
 -----------
@@ -290,7 +292,13 @@ A ``make signoff`` with ``--record`` from a clean checkout of commit 0886fa2
 ``dmvr_lane`` and ``dmvr_top`` (sign-off 1.6d), passed every own check, the
 chain map included, and wrote the hand-off views, in 164 minutes. Its
 layouts are those of runs ``lane-13`` and ``top-12``
-(``runs/release_1_2.rst``).
+(``runs/release_1_2.rst``). A ``make signoff RELEASE=1`` from a clean
+checkout of commit e3dc71b (run ``release-1.2``), whose
+``runs/signoff.csv`` holds that record, rebuilt both levels to the same
+layouts, gave SIGNOFF PASS at both levels under the release bars with
+``release: true``, matched every recorded figure (17 of 17 in the lane, 18
+of 18 at the top) and passed the same own checks, in 185 minutes. Release
+1.2 is commit e3dc71b.
 
 Figures of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -341,6 +349,8 @@ Closed in release 1.2
 * the spine planner bounded
 * one ``make signoff`` with ``--record`` from a clean checkout, passing at
   both levels with every own check
+* one ``make signoff RELEASE=1`` from a clean checkout, passing at both
+  levels under the release bars
 
 Open at release 1.2
 ~~~~~~~~~~~~~~~~~~~

@@ -248,6 +248,50 @@ and +9.2 ps of hold at FF, in all four modes. The IR report
 (``runs/ir_report.rst``) and the chain map (``doc/chains``) were
 regenerated from these layouts.
 
+Release run
+-----------
+
+A fresh clone of commit e3dc71b, which holds the record above in
+``runs/signoff.csv`` and the design and flow of 0886fa2, with ``build/`` a
+link to an empty folder, ran::
+
+    make signoff RELEASE=1 SIGNOFF_RUN_JOBS=11
+
+It rebuilt both levels from the RTL to GDS, ran the whole sign-off of each
+level with ``--release``, ran every own check on the final netlists and
+wrote the hand-off views. Its last line was ``PASS signoff``. The final
+DEFs equal those of the record run byte for byte, and so those of
+``lane-13`` and ``top-12``. The landing checks ran beside it for its first
+half hour. The run took 185 minutes in all.
+
+================================ ==================== =========
+Step                             Ended (UTC)          Minutes
+================================ ==================== =========
+start                            2026-12-26 03:03:02
+lane to GDS and its views        03:06:36             3.6
+top to GDS, on the lane's views  03:19:22             12.8
+lane's sign-off, beside the      03:37:17             30.7
+top's layout
+top's sign-off                   05:57:10             139.9
+own checks and hand-off views    06:08:20             11.2
+================================ ==================== =========
+
+Both reports say ``release: true`` and list no check as not run:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmvr_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=9617.3 wire_length_um=3.5311e+05 power_mw=55.699 period_ns=0.943 setup_slack_ns=0.042585 hold_slack_ns=0.00918 ...
+   SIGNOFF PASS dmvr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... cell_area_um2=4192.8 wire_length_um=1.4041e+06 power_mw=471.95 period_ns=0.943 setup_slack_ns=0 hold_slack_ns=0.012359 ...
+
+The record check passed 17 of 17 items in the lane and 18 of 18 at the top:
+every figure equals the one that the record run wrote to
+``runs/signoff.csv``. The mutant bars, which a release run draws from the
+top-level bench alone, passed at 27 of 30 and 18 of 20 in the lane and at
+28 of 30 and 18 of 20 at the top. Every own check passed with
+the same figures as in the record run, the chain map included.
+
 Before and after, sign-off
 --------------------------
 

@@ -55,3 +55,5 @@ top-11,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,40466,15.2,4901.4,65.5,430.272 x 6
 top-12,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,28648,4.9,4719.5,65.5,430.272 x 652.320,96594a5,top-11 with the shift pass of hold repair timed on the shift constraints alone (commit 0886fa2); 15205 cells added after the scan swap; no hold cell further than 10 um from its loads; chain map passes with the top's shares at 0.79 to 1.11
 record-1.2,dmvr_lane,8_final,32.8,0.0,0.0,9.6,0,0,54393,8.6,9726.9,55.3,161.892 x 138.240,96594a5,make signoff (--record) from a clean checkout of 0886fa2; final DEF equal to lane-13; sign-off PASS with setup +42.6 ps hold +9.2 ps power 55.70 mW; figures written to runs/signoff.csv
 record-1.2,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,28648,4.9,4719.5,65.5,430.272 x 652.320,96594a5,make signoff (--record) from a clean checkout of 0886fa2; final DEF equal to top-12; sign-off PASS with hold +12.4 ps at FF and power 471.95 mW; every own check of make check-all passes with the chain map; 164 minutes
+release-1.2,dmvr_lane,8_final,32.8,0.0,0.0,9.6,0,0,54393,8.6,9726.9,55.3,161.892 x 138.240,96594a5,make signoff RELEASE=1 from a clean checkout of e3dc71b; final DEF equal to lane-13; release sign-off PASS; record check equal to runs/signoff.csv
+release-1.2,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,28648,4.9,4719.5,65.5,430.272 x 652.320,96594a5,make signoff RELEASE=1 from a clean checkout of e3dc71b; final DEF equal to top-12; release sign-off PASS; every own check of make check-all passes with the chain map; 185 minutes
