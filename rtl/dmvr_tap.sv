@@ -81,21 +81,24 @@ module dmvr_tap (
       state <= next_state;
   end
 
-  // Capture, shift and update the instruction
+  // Capture and shift the instruction
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+    if (!trst_n)
       instruction_shift <= 4'b0001;
+    else if (state == CAPTURE_IR)
+      instruction_shift <= 4'b0001;
+    else if (state == SHIFT_IR)
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+  end
+
+  // Update the instruction on the falling edge, as IEEE 1149.1 asks
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
       instruction <= IDCODE;
-    end else begin
-      if (state == CAPTURE_IR)
-        instruction_shift <= 4'b0001;
-      else if (state == SHIFT_IR)
-        instruction_shift <= {tdi, instruction_shift[3:1]};
-      if (state == TEST_LOGIC_RESET)
-        instruction <= IDCODE;
-      else if (state == UPDATE_IR)
-        instruction <= instruction_shift;
-    end
+    else if (state == TEST_LOGIC_RESET)
+      instruction <= IDCODE;
+    else if (state == UPDATE_IR)
+      instruction <= instruction_shift;
   end
 
   // Select the captured data
@@ -149,7 +152,9 @@ module dmvr_tap (
     .data_out(ack_synced)
   );
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The request is updated on the falling edge in Update-DR, so a run
+  // starts also when TCK stops low there.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       bist_request <= 1'b0;
     else if (ack_synced)

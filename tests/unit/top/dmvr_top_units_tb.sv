@@ -85,7 +85,10 @@ module dmvr_top_units_tb;
 
   always #(CLK_HALF) clk = !clk;
   always #(PCLK_HALF) pclk = !pclk;
-  always #(TCK_HALF) tck = !tck;
+  // TCK can be stopped low, as IEEE 1149.1 allows in any controller state
+  logic         tck_running = 1'b1;
+
+  always #(TCK_HALF) if (tck_running || tck) tck = !tck;
 
   // Units wired as in dmvr_top, with the bench in place of the lanes
   dmvr_reset_ctrl u_reset_ctrl (
@@ -879,6 +882,68 @@ module dmvr_top_units_tb;
     expect_register(ADDRESS_STATUS, 32'b0001, "STATUS after a run is abandoned");
   endtask
 
+  // BIST request with TCK stopped in Update-DR
+  // The request leaves the TAP on the falling edge in Update-DR, so the run
+  // starts while TCK stays low after that edge.
+  task automatic request_bist_and_stop(input bit reset_tap);
+    logic [3:0] captured;
+    logic ignored;
+    tap_instruction(4'b0010, captured);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b1, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    @(negedge tck);
+    check(u_tap.state == 4'd8, "the TAP is in Update-DR at the falling edge");
+    tms = 1'b0;
+    if (reset_tap) begin
+      #(TCK_HALF - 0.5);
+      trst_n = 1'b0;
+    end
+    tck_running = 1'b0;
+  endtask
+
+  task automatic expect_busy_with_tck_stopped(input string label);
+    logic [31:0] status;
+    realtime stopped_at;
+    int cycles;
+    stopped_at = $realtime;
+    status = '0;
+    cycles = 0;
+    while (!status[1] && cycles < 200) begin
+      repeat (20) @(negedge clk);
+      apb_read(ADDRESS_STATUS, status);
+      cycles = int'(($realtime - stopped_at) / (2.0 * CLK_HALF));
+    end
+    $display("  %s: STATUS 0x%0h at %0d clk cycles after TCK stopped", label, status, cycles);
+    check(status[1] && cycles <= 200, $sformatf("%s: STATUS shows no BIST run within 200 clk cycles", label));
+    check(!tck, $sformatf("%s: TCK stayed low", label));
+  endtask
+
+  task automatic test_bist_tck_stopped();
+    $display("TEST BIST request with TCK stopped in Update-DR");
+    bist_operations = 0;
+    bist_errors = 0;
+    request_bist_and_stop(1'b0);
+    expect_busy_with_tck_stopped("TCK stopped low");
+    tck_running = 1'b1;
+    wait (bist_state == 2'b11);
+    check(bist_operations == 1280 && bist_errors == 0, "the run started with TCK stopped follows March C-");
+
+    // A TAP reset after the update keeps the request
+    repeat (10) @(negedge tck);
+    bist_operations = 0;
+    bist_errors = 0;
+    request_bist_and_stop(1'b1);
+    expect_busy_with_tck_stopped("TAP reset half a period after the update");
+    trst_n = 1'b1;
+    tck_running = 1'b1;
+    wait (bist_state == 2'b11);
+    check(bist_operations == 1280 && bist_errors == 0, "the run across a TAP reset follows March C-");
+    repeat (10) @(negedge tck);
+  endtask
+
   // A counter read that meets a core reset is answered after it
   task automatic test_counter_read_in_reset();
     logic [31:0] value;
@@ -978,6 +1043,7 @@ module dmvr_top_units_tb;
     test_reset_mid_burst();
     test_tap();
     test_bist();
+    test_bist_tck_stopped();
     test_counter_wrap();
     test_counter_read_in_reset();
 
