@@ -44,9 +44,11 @@ module dmvr_event_counters (
   );
 
   // Answer the four-phase handshake
-  // In reset the acknowledge can fall but never rise, so a read that meets a
-  // core reset is answered only after it, and the snapshot never changes
-  // while the APB side may be sampling it.
+  // In reset the acknowledge can fall but never rise. A read whose snapshot
+  // was taken before a core reset keeps its acknowledge and completes with
+  // that snapshot, also during the reset. A read whose snapshot is not taken
+  // yet is answered only after the reset. The snapshot never changes while
+  // the APB side may be sampling it.
   always_ff @(posedge clk) begin
     if (!rst_n)
       snapshot_ack <= snapshot_ack && request_synced;
