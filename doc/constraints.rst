@@ -225,7 +225,7 @@ Ports                                           Modes                 Clock     
 ``res_*`` (out)                                 func, capture, bist   ``clk``      420 ps
 APB inputs and outputs                          all                   ``pclk``     5,000 ps
 ``tms``, ``tdi`` (in), ``tdo`` (out)            all                   ``tck``      8,000 ps
-``scan_in`` (in)                                func, capture, bist   ``clk``      377 ps
+``scan_in`` (in)                                func, capture, bist   ``clk``      94 ps
 ``scan_out`` (out)                              func, capture, bist   ``clk``      94 ps
 other clocked ports                             shift                 its clock    40% of its period
 =============================================== ===================== ============ ===========

@@ -247,8 +247,9 @@ BYPASS          1111   1         every other code selects it too
 =============== ====== ========= ==============================================================
 
 Load BIST_START and update a 1, then poll BIST_RESULT until its done bit is
-set. A run takes about 1,860 ``clk`` cycles and closes the input port while it
-lasts, so beats sent meanwhile are refused and counted in ``REFUSED``. Fail
+set. A run closes the input port for the time that the interface chapter
+(section BIST) gives, so beats sent meanwhile are refused and counted in
+``REFUSED``. Fail
 flag 12 l + m (bit 12 l + m + 2 of BIST_RESULT) is macro m of lane l, where
 macros 0 to 7 are the 128x64 window macros and 8 to 11 the 32x46 original
 macros. The same flags can be read from ``BIST_FAIL0`` to ``BIST_FAIL2`` over

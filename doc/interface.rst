@@ -44,6 +44,9 @@ Port                    Dir   Width Edge   Clock             Use
 ``scan_out``            out   16    south  ``clk`` in shift  chain outputs
 ======================= ===== ===== ====== ================= =============================================
 
+``res_last``, ``res_data`` and ``res_info`` are zero while ``res_valid`` is 0,
+except before the first core reset and from edge 1 to 7 of each one.
+
 Window beat
 -----------
 
@@ -121,7 +124,10 @@ that is short on both ports counts once in ``ERR_WINDOW`` and once in
   not counted again.
 * While the port is closed (BIST, or ``CONTROL.port_enable`` at 0), a burst is
   refused and ``REFUSED`` counts one for its first beat. It is treated like a
-  burst refused for spacing in every other respect.
+  burst refused for spacing in every other respect. A burst that arrives
+  while the port is closed counts only in ``REFUSED``, also when it is fewer
+  than 32 cycles after the last dealt burst. Closing the port refuses only
+  bursts whose first beat comes after it, so a dealt burst completes.
 * Original beats in cycles 0 to 15 of the last dealt burst belong to it. An
   original beat missing in those cycles drops the subblock, and
   ``ERR_ORIGINAL`` counts one for the subblock.
@@ -239,10 +245,21 @@ Register file
 
 The APB register file is APB3 on ``pclk``. Every access completes. An
 address that is not listed reads zero, ignores a write and answers with
-``pslverr`` high. Writes take effect with no wait state. A read of a counter
-address holds ``pready`` low while the register file fetches a snapshot of
-all counters from the ``clk`` domain through one handshake, and then returns
-the addressed counter from that snapshot. Other reads have no wait state.
+``pslverr`` high. A write to a read-only register is ignored and answers
+without ``pslverr``. Writes take effect with no wait state. A read of a
+counter address holds ``pready`` low while the register file fetches a
+snapshot of all counters from the ``clk`` domain through one handshake, and
+then returns the addressed counter from that snapshot. The snapshot holds
+every event of a beat sampled, or of an info beat that left, before the
+``pclk`` edge that samples the read's setup phase, and none after the
+``pclk`` edge that completes the read. At the rated clocks and outside
+resets a counter read has three to six wait states. Other reads have no wait
+state.
+
+A write to ``CONTROL`` acts on first beats sampled from the fourth rising
+``clk`` edge after the ``pclk`` edge that completes it. ``STATUS`` shows a
+change of the port or of the BIST state to a read whose setup phase is
+sampled six or more ``pclk`` cycles after it.
 
 ======= ================ ====== ============ ==========================================================
 Offset  Name             Access Reset        Content
@@ -303,6 +320,9 @@ run is busy is ignored. A run takes these steps in order.
    reset synchronously, and the port reopens once they have left reset.
 7. Done is set.
 
+The input port is closed for 1,864 ``clk`` cycles. A new run clears done
+when it starts.
+
 A lane clears its fail flags in the first cycle that ``bist_en`` is high, and
 sets a macro's flag when a read returns any bit that differs from the
 background. ``bist_pass`` is 1 when done is set and no flag is.
@@ -357,12 +377,16 @@ The minimum length covers three cycles of the synchronizer, three of the
 reset pipeline, the lanes' output registers and the two stages of the result
 spine, so every result output is zero before ``rst_n`` rises. Counted from
 the first rising edge after ``rst_n`` falls as edge 1, every result output is
-zero from edge 8 on.
+zero from edge 8 on. Before that, a beat with ``res_valid`` at 1 is still a
+correct beat of its subblock, and the other result outputs are free while
+``res_valid`` is 0.
 
 The register file and the TAP keep running. ``CONTROL`` keeps its value. A
-counter read that meets a core reset waits with ``pready`` low until the core
-has left reset, and then returns the counters as they stand at the ``clk``
-edge on which its snapshot is taken. A BIST request from the TAP that
+counter read whose snapshot was taken before the core reset completes with
+that snapshot, also while the core is in reset. No snapshot is taken in
+reset, so a read that meets the reset first waits with ``pready`` low until
+the core has left reset, and returns the counters as they stand at the
+``clk`` edge on which its snapshot is taken. A BIST request from the TAP that
 reaches the core while it is in reset is dropped. A BIST run in progress is
 abandoned and ``bist_en`` falls. The copies of the BIST state in ``STATUS``,
 ``BIST_FAIL0`` to ``BIST_FAIL2`` and ``BIST_RESULT`` follow within five cycles
@@ -371,11 +395,15 @@ of their own clock and show no busy run, no done run and no fail flag.
 APB reset
 ~~~~~~~~~
 
-``presetn`` clears ``CONTROL`` to ``0x00000001`` and the APB response. An input
-port closed by ``CONTROL`` therefore opens before the minimum length has
-passed, unless a BIST run holds it closed. The counters, the dealer, the
-lanes, a BIST run and the TAP are not affected. ``STATUS`` and the fail flags
-are copies of the core's state that the reset does not clear.
+``presetn`` clears ``CONTROL`` to ``0x00000001`` and the APB response. An
+input port closed by ``CONTROL`` therefore opens before the minimum length has
+passed, unless a BIST run holds it closed. Counted from the first rising
+``pclk`` edge after ``presetn`` falls as edge 1, a transfer can still complete
+at edge 3 (edge 1 in test mode), and ``pready`` is low from edge 4 (2) until
+the release. ``CONTROL`` then holds its reset value, also after a write that
+completed in those edges. The counters, the dealer, the lanes, a BIST run and
+the TAP are not affected. ``STATUS`` and the fail flags are copies of the
+core's state that the reset does not clear.
 
 While the register file is in reset ``pready`` is low. A transfer already in
 progress is held and is answered after the release as if its setup phase had

@@ -454,9 +454,9 @@ longest latency the specification allows, raises the select and idles the
 command bus before and after the march, and ends with a synchronous reset of
 the lanes that keeps their fail flags (R4). Each operation is registered once
 in the controller and once for each lane pair, and each lane registers it
-again before its multiplexers. A run takes about 1,860 cycles, counted from
-the controller's step lengths, almost all of it the drain and the 1,280 march
-operations.
+again before its multiplexers. Almost all of a run is the drain and the
+1,280 march operations, and the interface chapter (section BIST) gives how
+long it closes the input port.
 
 Resets
 ~~~~~~
