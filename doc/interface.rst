@@ -305,8 +305,10 @@ ended, and zero before any run.
 BIST
 ----
 
-A request from the TAP is synchronized into ``clk``, and a request while a
-run is busy is ignored. A run takes these steps in order.
+A request leaves the TAP on the falling edge of ``tck`` in Update-DR, as the
+instruction does in Update-IR, so it takes effect also while ``tck`` is
+stopped low after that edge. It is synchronized into ``clk``, and a request
+while a run is busy is ignored. A run takes these steps in order.
 
 1. The input port is closed. Bursts are refused and counted in ``REFUSED``.
 2. The controller waits 512 cycles, more than one fixed latency, for the lanes to drain.

@@ -444,7 +444,9 @@ carry to meet the core clock.
 
 The TAP (``u_tap``, on ``tck``) implements IDCODE, BIST_START, BIST_RESULT and
 BYPASS. ``trst_n`` acts on its flip-flops directly, so the first ``tck`` edge
-after the release already samples TMS (R5). The TAP's registers are left off
+after the release already samples TMS (R5). The instruction and the BIST
+request are updated on the falling edge of ``tck`` in Update-IR and
+Update-DR, as IEEE 1149.1 asks, and ``tdo`` changes on the falling edge. The TAP's registers are left off
 the scan chains, because they control the test.
 
 The BIST controller (``u_bist_ctrl``, on ``clk``) takes a request from the TAP
