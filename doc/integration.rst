@@ -165,12 +165,12 @@ Power
 
 The block has one supply, VDD, with VSS. Its supply pins are the M9 straps
 of its mesh, 2 um wide, 53 of VDD and 54 of VSS, one of each rail every 8
-um. The bumps are on a 50 um pitch for each rail, VDD at (25 + 50 i, 25 + 50
-j) um and VSS offset by half a pitch to (50 + 50 i, 50 + 50 j) um in the
-block's coordinates, 9 columns of VDD and 8 of VSS by 13 rows. The ninth
-VDD column, at x = 425 um, overhangs the east edge and meets one strap. The
-grid step writes the points at
-which each bump's 16 um pad meets the M9 straps of its rail
+um. The bumps stand in one array at a 50 um pitch, at (25 + 50 i, 25 + 50 j)
+um in the block's coordinates, 9 columns by 13 rows, with VDD where i + j is
+even and VSS where it is odd. Each rail has a bump per 5,000 um2 (59 of VDD
+and 58 of VSS), and its own bumps are 70.7 um apart. The column at x = 425 um
+overhangs the east edge by 2.7 um. The grid step writes the points at which
+each bump's 16 um pad meets the M9 straps of its rail
 (``flow/dmvr_top/power_sources.toml``), and sign-off feeds the grid there.
 Your bump map must place the bumps on these sites, or the IR figures below no
 longer hold.

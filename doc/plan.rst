@@ -874,9 +874,9 @@ the rows' halo (2 um), so that the rails beside a macro still meet a strap.
 Its M6 straps are its supply pins. The top has the same rails, with M5 and
 M6 straps both at 5.4 um, for its own cells and adds M7 straps at a 10.8 um pitch, which cross the lanes' M6
 pins, and a mesh on M8 and M9 of 2 um straps with one strap of each rail every
-8 um on both layers. Bumps on a 50 um pitch for each rail, with VSS offset by
-half a pitch, feed the M9 straps, and the grid step writes their feed points
-for sign-off.
+8 um on both layers. Bumps in one array at a 50 um pitch, VDD and VSS
+alternating as on a checkerboard, feed the M9 straps, and the grid step
+writes their feed points for sign-off.
 
 The static IR limit of 3% per rail at 1.25 times the power of all lanes at full
 rate is divided between the levels, because their drops add. Sign-off holds the

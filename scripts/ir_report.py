@@ -5,6 +5,7 @@ import argparse
 import csv
 import hashlib
 import json
+import math
 import os
 import re
 import struct
@@ -361,6 +362,17 @@ def bumps(points):
     return sites, len(columns), len(rows), mean_pitch(columns), mean_pitch(rows)
 
 
+def nearest_spacing(sites):
+    """Mean distance from each bump to the nearest other bump of its rail."""
+    if len(sites) < 2:
+        raise Unreadable(f"{len(sites)} bump of a rail gives no spacing")
+    total = 0.0
+    for index, (x, y) in enumerate(sites):
+        total += min(math.hypot(x - other_x, y - other_y)
+                     for other_index, (other_x, other_y) in enumerate(sites) if other_index != index)
+    return total / len(sites)
+
+
 def power_sources(config, path):
     sources = config["power"].get("sources", {})
     points = {}
@@ -566,12 +578,18 @@ def main():
             if solved != len(feeds):
                 raise Unreadable(f"sign-off solved {rail} of the top from {solved} sources, "
                                  f"but the configuration gives {len(feeds)}")
-            sites, columns, rows, x_pitch, y_pitch = bumps(feeds)
-            bump_sites[rail] = sites
-            layers = ", ".join(sorted({layer for layer, _, _ in feeds}))
-            bump_rows.append((rail, layers, len(feeds), len(sites), f"{columns} x {rows}",
-                              f"{x_pitch:.1f} / {y_pitch:.1f}", f"{args.bump_pitch:g}"))
-            progress(f"{rail}: {len(sites)} bumps from {len(feeds)} feed points, pitch {x_pitch:.1f} x {y_pitch:.1f} um")
+            bump_sites[rail] = bumps(feeds)[0]
+
+        # Pitch of the whole array and spacing of each rail's own bumps
+        _, columns, rows, x_pitch, y_pitch = bumps([point for rail in RAILS for point in points[rail]])
+        for rail in RAILS:
+            sites = bump_sites[rail]
+            nearest = nearest_spacing(sites)
+            layers = ", ".join(sorted({layer for layer, _, _ in points[rail]}))
+            bump_rows.append((rail, layers, len(points[rail]), len(sites), f"{columns} x {rows}",
+                              f"{x_pitch:.1f} / {y_pitch:.1f}", f"{nearest:.1f}", f"{args.bump_pitch:g}"))
+            progress(f"{rail}: {len(sites)} bumps from {len(points[rail])} feed points, array pitch "
+                     f"{x_pitch:.1f} x {y_pitch:.1f} um, own bumps {nearest:.1f} um apart")
 
         # Pictures
         args.images.mkdir(parents=True, exist_ok=True)
@@ -670,12 +688,15 @@ def write_report(args, levels, summed, powers, verdict, bump_rows, grids, pictur
 
     # Supply sources
     out += ["Bumps and supply pins", "---------------------", "",
-            "The top's grid step writes a feed point wherever a bump's 16 um pad covers an M9 strap of its rail, "
+            "The bumps of both rails stand in one array, VDD and VSS alternating as on a checkerboard. The "
+            "top's grid step writes a feed point wherever a bump's 16 um pad covers an M9 strap of its rail, "
             "and sign-off reads those points from the top's configuration. The bumps are counted from their "
-            "feed points. Their pitch in x is the mean over the columns, because a pad's feed points lie on "
-            "the straps nearest the bump rather than at its centre.", ""]
+            "feed points. The array's pitch in x is the mean over its columns, because a pad's feed points lie "
+            "on the straps nearest the bump rather than at its centre. The last column gives the mean "
+            "distance from a bump to the nearest bump of its own rail.", ""]
     out += titled("Bumps of the top", bump_rows,
-                  ("Rail", "Layer", "Feed points", "Bumps", "Columns x rows", "Pitch x / y (um)", "Target (um)"))
+                  ("Rail", "Layer", "Feed points", "Bumps", "Array columns x rows", "Array pitch x / y (um)",
+                   "Own rail (um)", "Target (um)"))
     lane_shapes = lane["rails"]["VDD"]["shapes"], lane["rails"]["VSS"]["shapes"]
     out += [f"The lane has no bumps. Sign-off feeds it at its supply pins, {lane_shapes[0]} shapes of VDD and "
             f"{lane_shapes[1]} of VSS on {', '.join(lane['rails']['VDD']['layers'])}, which the top's M7 straps "
