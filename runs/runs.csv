@@ -57,3 +57,5 @@ record-1.2,dmvr_lane,8_final,32.8,0.0,0.0,9.6,0,0,54393,8.6,9726.9,55.3,161.892 
 record-1.2,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,28648,4.9,4719.5,65.5,430.272 x 652.320,96594a5,make signoff (--record) from a clean checkout of 0886fa2; final DEF equal to top-12; sign-off PASS with hold +12.4 ps at FF and power 471.95 mW; every own check of make check-all passes with the chain map; 164 minutes
 release-1.2,dmvr_lane,8_final,32.8,0.0,0.0,9.6,0,0,54393,8.6,9726.9,55.3,161.892 x 138.240,96594a5,make signoff RELEASE=1 from a clean checkout of e3dc71b; final DEF equal to lane-13; release sign-off PASS; record check equal to runs/signoff.csv
 release-1.2,dmvr_top,8_final,-0.0,0.0,0.0,13.1,0,0,28648,4.9,4719.5,65.5,430.272 x 652.320,96594a5,make signoff RELEASE=1 from a clean checkout of e3dc71b; final DEF equal to top-12; release sign-off PASS; every own check of make check-all passes with the chain map; 185 minutes
+top-13,dmvr_top,8_final,52.7,0.0,0.0,13.0,0,0,30528,8.7,5756.4,65.8,430.272 x 652.320,16ad9f4,top on the views of lane-13 with the TAP updating on the falling TCK edge and the bumps in one 50 um array with the rails alternating (commit 5829c76); dealer valid flop of lane 3 placed far from its logic (-184.1 ps after placement) so the clock-tree repair and hold repair added 1971 more cells than top-12; sign-off IR 1.256% VDD and 1.188% VSS at 475.04 mW
+top-14,dmvr_top,8_final,71.2,0.0,0.0,13.1,0,0,30651,9.1,5744.9,65.8,430.272 x 652.320,16ad9f4,trial of top-13 with the M8 and M9 straps of each rail every 6 um in the grid script (a trial change, not committed); sign-off IR 1.07% on VDD against 1.26%; VSS solve stopped by the memory limit; not adopted since top-13 meets the 2.0% share

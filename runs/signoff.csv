@@ -17,16 +17,16 @@ dmvr_lane,wire_length_um,353106
 dmvr_top,bench_interval_cycles,32
 dmvr_top,bench_latency_cycles,282
 dmvr_top,bench_latency_spread_cycles,0
-dmvr_top,cell_area_um2,4192.81
+dmvr_top,cell_area_um2,5229.71
 dmvr_top,core_area_um2,280675
 dmvr_top,die_area_um2,280675
 dmvr_top,excepted_endpoints,3086
 dmvr_top,exceptions,24
-dmvr_top,hold_slack_ns,0.012359
+dmvr_top,hold_slack_ns,0.00842
 dmvr_top,max_delays_ns,10.943
 dmvr_top,period_ns,0.943
-dmvr_top,power_mw,471.948
-dmvr_top,setup_slack_ns,0
-dmvr_top,synth_cells,13460
+dmvr_top,power_mw,475.044
+dmvr_top,setup_slack_ns,0.025665
+dmvr_top,synth_cells,13461
 dmvr_top,timed_endpoints,71342
-dmvr_top,wire_length_um,1.40409e+06
+dmvr_top,wire_length_um,1.40608e+06
