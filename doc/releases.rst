@@ -365,3 +365,77 @@ Open at release 1.2
 * The flow's shift pass of hold repair still carries the functional false
   path through the lanes' scan inputs, so the top's hops into the lanes
   are padded for shift by the ECO stage alone.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the RTL of the top and its power grid's bumps, and
+lays the top out once more. The TAP updates the BIST request and the
+instruction on the falling edge of ``tck`` in Update-DR and Update-IR, as
+IEEE 1149.1 asks, so that a BIST run starts while ``tck`` is stopped low
+after that edge. The top's bumps stand in one array at the specification's
+50 um pitch with VDD and VSS alternating, where release 1.2 gave each rail a
+lattice of its own at that pitch and so twice the bumps. The lane is
+unchanged and rebuilds ``lane-13`` byte for byte, and the top's layout is
+``top-13`` (``runs/release_1_3.rst``).
+
+A ``make signoff`` with ``--record`` from a clean checkout of commit 5829c76
+(run ``record-1.3``) rebuilt both levels to GDS, gave SIGNOFF PASS at
+``dmvr_lane`` and ``dmvr_top`` (sign-off 1.6d), passed every own check, the
+chain map included, and wrote the hand-off views, in 186 minutes. No
+run under the release bars (``RELEASE=1``) has been made of release 1.3
+yet, so it is recorded, not released in the sense above.
+
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+============================ ================== ============= =============
+Figure                       Target             Release 1.2   Release 1.3
+============================ ================== ============= =============
+top's own cells, routed      counted            28,648        30,528
+top's added cells            counted            15,205        17,176
+top setup past the latches   0 at SS            +38.7 ps      +38.7 ps
+top hold, every mode         0 at SS and FF     +12.4 ps      +8.4 ps
+flat timing, hold at FF      passes             +9.2 ps       +8.4 ps
+clock-path slew at SS        75 ps              61.2 ps       61.2 ps
+SLVT share, top              at most 35%        4.87%         8.71%
+top drop, VDD, VSS           2.0% each          0.970%,       1.256%,
+                                                1.114%        1.188%
+summed IR drop, VDD, VSS     3% at 1.25 times   1.44%, 1.60%  1.80%, 1.69%
+whole power on the workload  reported           471.95 mW     475.04 mW
+top shares of the chains     1.5 of nearest     0.79 to 1.11  0.75 to 1.16
+bumps of each rail           50 um array        117 and 104   59 and 58
+scan, BIST, Vt, reset-x      pass               pass          pass
+============================ ================== ============= =============
+
+Every target is met on half the bumps of release 1.2, with the grid of
+release 1.2, which was therefore not strengthened. The lane's figures are
+those of release 1.2. The top has 1,880 more cells. The changed netlist
+moved its global placement, and one dealer flip-flop far from its logic
+led the repair at the clock tree to more buffering and SLVT cells and then
+to more hold buffers, which cost 3.1 mW of the whole power. The top's hold
+at FF is +8.4 ps, 4.6 ps below the flow's own figure on this tree.
+
+Closed in release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+* the TAP's updates on the falling edge of ``tck``, with a units test that
+  stops ``tck`` low in Update-DR
+* IR drop signed off on one bump array at a 50 um pitch with the rails
+  alternating, and the bump sites of the integration notes moved to it
+* one ``make signoff`` with ``--record`` from a clean checkout, passing at
+  both levels with every own check
+
+Open at release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* No ``make signoff RELEASE=1`` has been run of release 1.3.
+* Seven mutants survive every bench, three in the lane and four at the top
+  (``runs/mutants.rst``), as in release 1.2.
+* Sign-off's DRC deck samples windows rather than reading the whole die.
+* Power, IR and the timing of paths through the register files rest on
+  their typical-only Liberty and are estimates. The BIST and scan
+  simulations on the final netlists are zero delay.
+* The flow's shift pass of hold repair still carries the functional false
+  path through the lanes' scan inputs, so the top's hops into the lanes
+  are padded for shift by the ECO stage alone.
