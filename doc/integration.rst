@@ -8,14 +8,15 @@ test access port, and feed it one subblock every 32 cycles. The interface
 chapter (``doc/interface.rst``) is the contract for every port and register,
 and the specification (``doc/plan.rst``) describes the structure behind it.
 
-The current layouts are those of runs ``lane-13`` and ``top-12``, from
-release 1.2. One clean ``make signoff`` with ``--record`` of commit 0886fa2
-(run ``record-1.2``) rebuilt both levels to these layouts, gave SIGNOFF PASS
-at both and passed every own check, the chain map included, and one
-under the release bars from a clean checkout of commit e3dc71b did the same
-(``runs/release_1_2.rst``). Release 1.0 (layouts ``lane-7`` and ``top-7``)
-and release 1.1 (commit 6fcbb11, layouts ``lane-10`` and ``top-9``) each
-gave SIGNOFF PASS at both levels under the release bars
+The current layouts are those of runs ``lane-13`` and ``top-13``, from release
+1.3. One clean ``make signoff`` with ``--record`` of commit 5829c76 (run
+``record-1.3``) rebuilt both levels to these layouts, gave SIGNOFF PASS at
+both and passed every own check, the chain map included
+(``runs/release_1_3.rst``). No run under the release bars has been made of
+release 1.3. Release 1.2 (commit e3dc71b, layouts ``lane-13`` and ``top-12``)
+passed under them (``runs/release_1_2.rst``). Release 1.0 (layouts ``lane-7``
+and ``top-7``) and release 1.1 (commit 6fcbb11, layouts ``lane-10`` and
+``top-9``) each gave SIGNOFF PASS at both levels under the release bars
 (``runs/release.rst``, ``runs/release_1_1.rst``). The project's own flat
 timing across the lane boundary passes on each of these layouts (section
 Timing views and flat timing).
@@ -92,7 +93,7 @@ the top's tree aims at 50 ps of slew. On ``top-9`` (release 1.1) it reached
 the top's registers at a mean of 613.5 ps at SS in the flow's own timing
 (258.5 ps in ``lane-10`` from the lane's pin). The insertion delays in the
 table are those of release 1.0's layouts. Every mode limits the slew on the
-clock paths to 75 ps. On ``top-12`` the worst clock pin, lanes
+clock paths to 75 ps. On ``top-13`` the worst clock pin, lanes
 included, is at 61.2 ps at SS, inside a lane (62.8 ps on ``top-7``). The
 block's timing views hold the insertion delay inside every arc, so the
 chip's clock tree only has to meet the block's ``clk`` pin.
@@ -135,7 +136,7 @@ The top is 430.272 x 652.320 um and the lane 161.892 x 138.240 um. Signal
 pins stand on one edge each, placed in the order below on every third
 (west), fourth (east) or eighth (south) track of their layer and centred on
 the horizontal spine or on the south edge. The figures come from the
-layouts of ``lane-13`` and ``top-12``.
+layouts of ``lane-13`` and ``top-13``.
 
 ======== ====== ====== ===== ================== ==================================================
 Level    Edge   Layer  Pins  Span (um)          Order
@@ -195,20 +196,23 @@ VDD     ``lane-10``, ``top-9``     0.22% (1.56 mV)   1.29% (9.01 mV)   1.89%
 VSS     ``lane-10``, ``top-9``     0.20% (1.42 mV)   1.40% (9.79 mV)   2.00%
 VDD     ``lane-13``, ``top-12``    0.184% (1.29 mV)  0.970% (6.79 mV)  1.44%
 VSS     ``lane-13``, ``top-12``    0.165% (1.16 mV)  1.114% (7.80 mV)  1.60%
+VDD     ``lane-13``, ``top-13``    0.184% (1.29 mV)  1.256% (8.79 mV)  1.80%
+VSS     ``lane-13``, ``top-13``    0.165% (1.16 mV)  1.188% (8.31 mV)  1.69%
 ======= ========================== ================= ================= ==================
 
-The rows are those of releases 1.0, 1.1 and 1.2, from the release runs of
+The rows are those of releases 1.0, 1.1, 1.2 and 1.3, from the release runs of
 commit e6c9b4f (``runs/release.rst``), the runs of release 1.1
-(``runs/release_1_1.rst``) and the record run ``record-1.2``. The IR report
-gives the current layouts, ``lane-13`` and ``top-12``. On them, with the
-register files at their stated power alone (2.5 mW per active 128x64 and
-1.0 mW per active 32x46 macro), the sums are 1.12% and 1.25% (1.49% and
-1.57% on ``lane-7`` and ``top-7``). The worst
-points of ``top-12`` on both rails are buffers of the west spine at
-the height of the horizontal spine, beside the input pins, and the worst
-lanes (``u_lane_5`` and ``u_lane_7``) follow at 6.72 and 6.70 mV on VDD.
-Every power and IR figure is an estimate (section What is estimated, waived
-or open).
+(``runs/release_1_1.rst``) and the record runs ``record-1.2`` and
+``record-1.3``. Releases 1.0 to 1.2 fed each rail from a lattice of its own at
+a 50 um pitch, twice the bumps of the array above, and release 1.3 feeds them
+from that array. The IR report gives the current layouts, ``lane-13`` and
+``top-13``. On them, with the register files at their stated power alone (2.5
+mW per active 128x64 and 1.0 mW per active 32x46 macro), the sums are 1.40%
+and 1.32%. The worst points of ``top-13`` are the lanes, ``u_lane_6`` on VDD
+and ``u_lane_3`` on VSS, and the worst cells of the top's own are spine
+buffers at 7.39 mV on VDD.
+Every power and IR figure is an estimate (section What is estimated, waived or
+open).
 
 Test
 ----
@@ -225,13 +229,13 @@ on inverted, so chains 10 to 15 return their data inverted and chains 0 to 9
 return it as shifted in. The TAP and the first stage of every synchronizer
 are not on the chains. The chain maps (``doc/chains/dmvr_top.txt`` and
 ``doc/chains/dmvr_lane.txt``) are generated by ``make chain-map`` from the
-final netlists and placements of runs ``top-12`` and ``lane-13``. They give
+final netlists and placements of runs ``top-13`` and ``lane-13``. They give
 each chain's runs of flip-flops with their clocks, its lane segments, its
 lockup latches and crossings, and its length and scan wire. ``make
 check-all`` runs the same report and fails unless every chain keeps to
 placement order. On these layouts the chains are 0.014% apart in length,
 the lane's segments read 1.01 to 1.39 times a nearest-neighbour order, the
-top's shares 0.79 to 1.11 and the whole chains at most 1.35. The
+top's shares 0.75 to 1.16 and the whole chains at most 1.34. The
 specification (section Scan) describes how the chains are built.
 
 The memory BIST is started and read through the TAP, whose instruction
@@ -256,8 +260,8 @@ macros. The same flags can be read from ``BIST_FAIL0`` to ``BIST_FAIL2`` over
 APB, and ``STATUS`` shows busy, done and pass.
 
 Both procedures pass in simulation, without timing, on the final netlists of
-``lane-13`` and ``top-12`` in the record run ``record-1.2``, as they did on
-the layouts of releases 1.0 and 1.1. Every chain shifts a flush and a
+``lane-13`` and ``top-13`` in the record run ``record-1.3``, as they did on
+the layouts of releases 1.0 to 1.2. Every chain shifts a flush and a
 walking one with no wrong bit at ``scan_out`` or at any of the 145 lockup
 latches, and one capture edge gives the predicted value at 12,973
 flip-flops (12,498 on ``lane-7`` and ``top-7``). A BIST run through the TAP
@@ -292,18 +296,18 @@ edge the setup slack is at least +74.3 ps and the hold slack at least
 +27.2 ps of setup at SS at a lockup latch, +42.6 ps past the latches,
 +183.0 ps at the register files' pins and +7.5 ps of hold at FF, and at
 least +107.3 ps of setup and +26.8 ps of hold at the lanes' edges
-(``runs/release_1_1.rst``). On ``lane-13`` and ``top-12`` (release
-1.2) it passes with +38.7 ps of setup at SS at flip-flops past the latches,
-+202.2 ps at the register files' pins and +9.2 ps of hold at FF, inside
-``u_lane_1``. At the lanes' edges the slack is at least +137.8 ps of setup
-and +23.0 ps of hold.
+(``runs/release_1_1.rst``). On ``lane-13`` and ``top-13`` (release
+1.3) it passes with +22.9 ps of setup at SS at a lockup latch, +38.7 ps at
+flip-flops past the latches, +202.2 ps at the register files' pins and
++8.4 ps of hold at FF, in the top's result merge. At the lanes' edges the
+slack is at least +159.7 ps of setup and +33.7 ps of hold.
 
 Every lane input has a minimum input delay of 25 ps from the lane's mean
 clock arrival, so the level above must deliver at least that much at FF at
 each lane pin. The launching register's clock-to-output and wire provide it,
 less any skew that the top's tree adds to what the lane's own check charges.
-Release 1.0's top delivered at least 33.7 ps. On ``top-12`` and ``lane-13``
-the flat check reads at least +23.0 ps of hold at the lane edges. The
+Release 1.0's top delivered at least 33.7 ps. On ``top-13`` and ``lane-13``
+the flat check reads at least +33.7 ps of hold at the lane edges. The
 lane's timing views leave this budget out and carry the lane's real hold
 requirement at each input, so a top that meets hold against the views meets
 it (Timing constraints, section Lane port budgets).
@@ -314,8 +318,9 @@ Hand-off files
 ``make handoff`` writes the views of each level from its routed layout into
 ``build/handoff/LEVEL/``, where LEVEL is ``dmvr_top`` or ``dmvr_lane``. It
 ran on the routed layouts of ``top-7`` and ``lane-7`` in 85 s, on those of
-``top-9`` and ``lane-10`` in the clean run of commit 0a097c9, and on those of
-``top-12`` and ``lane-13`` in the record run of commit 0886fa2. You need the
+``top-9`` and ``lane-10`` in the clean run of commit 0a097c9, on those of
+``top-12`` and ``lane-13`` in the record run of commit 0886fa2, and on those
+of ``top-13`` and ``lane-13`` in the record run of commit 5829c76. You need the
 top's files, and the lane's only to time or check a lane by itself.
 
 ======================================= ===============================================================
@@ -358,16 +363,17 @@ estimates.
 * The power of the macros is taken as the specification's stated figure for
   each active macro, added to what their typical-only Liberty gives, so every
   power, current and IR figure is an estimate and errs high. Sign-off
-  measures power on the workload at TT. In release 1.2 the lane takes
-  55.70 mW (run ``lane-13``) and the top 471.95 mW with its eight lanes
-  (run ``top-12``). Release 1.0 took 56.2 mW a lane and 478.4 mW in all
+  measures power on the workload at TT. In release 1.3 the lane takes
+  55.70 mW (run ``lane-13``) and the top 475.04 mW with its eight lanes
+  (run ``top-13``). Release 1.2 took 55.70 mW and 471.95 mW (run
+  ``top-12``). Release 1.0 took 56.2 mW a lane and 478.4 mW in all
   (runs ``lane-7`` and ``top-7``), and release 1.1 55.6 mW and 471.1 mW
   (runs ``lane-10`` and ``top-9``).
 * The drops are static. Dynamic drop and the package are not analysed.
 * The latency and throughput figures come from RTL simulation. Gate-level
   simulation of the twelve bench runs is one of the checks of each whole
   run, and passed in the release runs on ``lane-7`` and ``top-7`` and in
-  the record run on ``lane-13`` and ``top-12``.
+  the record runs on ``lane-13`` with ``top-12`` and ``top-13``.
 
 Sign-off accepts these items on their written reasons, in
 ``signoff/dmvr_lane.toml`` and ``signoff/dmvr_top.toml``.
