@@ -369,15 +369,15 @@ Open at release 1.2
 Release 1.3
 -----------
 
-Release 1.3 changes the RTL of the top and its power grid's bumps, and
-lays the top out once more. The TAP updates the BIST request and the
-instruction on the falling edge of ``tck`` in Update-DR and Update-IR, as
-IEEE 1149.1 asks, so that a BIST run starts while ``tck`` is stopped low
-after that edge. The top's bumps stand in one array at the specification's
-50 um pitch with VDD and VSS alternating, where release 1.2 gave each rail a
-lattice of its own at that pitch and so twice the bumps. The lane is
-unchanged and rebuilds ``lane-13`` byte for byte, and the top's layout is
-``top-13`` (``runs/release_1_3.rst``).
+Release 1.3 changes the RTL of the top and its power grid's bumps, and lays
+the top out once more. The TAP updates the BIST request and the instruction on
+the falling edge of ``tck`` in Update-DR and Update-IR, as IEEE 1149.1 asks,
+so that a BIST run starts while ``tck`` is stopped low after that edge. The
+top's bumps stand in one array at the specification's 50 um pitch with VDD and
+VSS alternating, where release 1.2 gave each rail a lattice of its own at that
+pitch and so twice the bumps. The lane is unchanged and rebuilds with the
+figures of ``lane-13``, and the top's layout is ``top-13``
+(``runs/release_1_3.rst``).
 
 A ``make signoff`` with ``--record`` from a clean checkout of commit 5829c76
 (run ``record-1.3``) rebuilt both levels to GDS, gave SIGNOFF PASS at

@@ -1,11 +1,13 @@
 Release 1.3: the TAP's update edge and a 50 um bump array
 ==========================================================
 
-Release 1.3 changes the TAP's update edge in the RTL and the bump plan of
-the top's power grid, and lays the top out once more (``top-13``). The lane's
-RTL and flow are unchanged, and it rebuilds ``lane-13`` byte for byte. This
-record gives the cause and the fix of each change, the trial that measured a
-stronger mesh (``top-14``) and the whole run of the release.
+Release 1.3 changes the TAP's update edge in the RTL and the bump plan of the
+top's power grid, and lays the top out once more (``top-13``). The lane's RTL
+and flow are unchanged, and it rebuilds with ``lane-13``'s figures: the flow's
+54,393 cells, +32.8 ps of setup and +9.6 ps of hold, and every figure that
+sign-off records for the lane equal to release 1.2's. This record gives the
+cause and the fix of each change, the trial that measured a stronger mesh
+(``top-14``) and the whole run of the release.
 
 TAP update edge
 ---------------
@@ -80,7 +82,7 @@ Top layout
 ----------
 
 ``top-13`` is the top on the views of ``lane-13`` with the new TAP and bump
-array. Synthesis gives 13,469 cells (13,460 before). The changed netlist
+array. Sign-off counts 13,461 cells at synthesis (13,460 before). The changed netlist
 moves the global placement, and the dealer's valid flip-flop of lane 3,
 ``u_input_port.lane_win_valid[3]``, is placed about 300 ps of wire from the
 dealer logic that feeds it: after detailed placement it misses setup by
@@ -120,11 +122,11 @@ ran::
     make signoff SIGNOFF_RUN_JOBS=11
 
 It rebuilt both levels from the RTL to GDS, ran the whole sign-off of each
-level with ``--record``, ran every own check on the final netlists, the
-chain map among them, and wrote the hand-off views. Its last line was ``PASS
-signoff``. The final DEFs equal those of ``lane-13`` and ``top-13`` byte for
-byte. The other runs of this record and the landing checks shared the
-machine with it.
+level with ``--record``, ran every own check on the final netlists, the chain
+map among them, and wrote the hand-off views. Its last line was ``PASS
+signoff``. The final DEFs equal those of the trial builds of ``lane-13`` and
+``top-13`` byte for byte. The other runs of this record and the landing checks
+shared the machine with it.
 
 ================================ ==================== =========
 Step                             Ended (UTC)          Minutes
